@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+PYTHON         ?= /usr/bin/python3
+CONFIG         := signoff/mildura_ldec.toml
+SIGNOFF_JOBS   ?= 8
+
+export TMPDIR ?= /tmp
+
+.DEFAULT_GOAL := ci
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+
+.PHONY: model-test cases cases-check
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: lock bench
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
