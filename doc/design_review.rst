@@ -1,0 +1,236 @@
+===========================
+Mildura-LDEC design review
+===========================
+
+1 Review of the architecture
+============================
+
+The architecture was reviewed against the requirements before any design work, by reviewers who had no part in it.
+They worked concrete cases through it and recomputed its budgets. Table 1 lists the faults they showed, with the fix
+that the specification now holds and the run that covers each one. A state of "bench run" means that the named
+testbench run checks the case. A state of "planned" means that the named run comes later in the flow.
+
+.. list-table:: Table 1  Findings of the architecture review
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - 1
+     - An idle block receives codewords 0 to 4 on cycles 0 to 4. Codeword 4 waits 28 cycles for engine 0 and leaves
+       after 113 cycles, against a limit of 96. A 512-codeword burst gives its last codeword some 3,600 cycles.
+     - high
+     - A latency contract on dispatch times, a wait row in the latency budget, and a stated latency for input that
+       breaks the latency contract.
+     - test=workload and test=jitter assert a worst latency of at most 96. test=burst checks the stated latency
+       outside the latency contract.
+     - bench run
+   * - 2
+     - With four engines, engine 1 receives only codewords 1, 5, 9 and so on. A list bank chosen by codeword index
+       mod 2 is always bank 1, so the list of codeword k+4 is written while that of codeword k is still read from the
+       same single-port macro.
+     - high
+     - The list bank is named by a toggle per engine that flips on each dispatch to it.
+     - test=workload compares every result with the reference model. An RTL assertion fails on a list bank read and
+       written in one cycle.
+     - bench run
+   * - 3
+     - A read frame must leave one ring_clk cycle after it arrives, but a snapshot fetched on demand reaches the ring
+       domain two or more cycles later. The first counter read after traffic returns 0.
+     - medium
+     - A free-running snapshot, read with a staleness of at most 8 ring_clk cycles. A LO read holds the HI half.
+     - test=ring reads each counter after known traffic and checks it within the staleness bound.
+     - bench run
+   * - 4
+     - 4 x 24 bits per 32 cycles at 943 ps is 3181 Mb/s, so a limit of 3200 Mb/s could never pass.
+     - medium
+     - The 3.2 Gb/s of the requirements is 0.75 bits per cycle per engine, rounded. The goal is 3180 Mb/s.
+     - test=workload reports the throughput against the goal bench_throughput_mbps.
+     - bench run
+   * - 5
+     - The buffer is full when the first codeword of sector B arrives. It is dropped, and the rest of B follows
+       sector A with llr_out_sof low. A sector that starts during BIST meets the same fault.
+     - high
+     - Drop-until-sof state. After a drop, the rest of the sector is dropped and counted up to the next
+       llr_in_sof.
+     - test=overflow fills the buffer in mid-sector. test=bist starts a run during traffic. Both check the sector
+       boundaries on llr_out and CW_DROP.
+     - bench run
+   * - 6
+     - The ring writes list size 8 and then scale 2, which leaves a per-write toggle at 0. rst_n alone sets the clk
+       copy to its defaults and its toggle to 0, so no transfer follows. The engines use list size 16 while the ring
+       reads back 8.
+     - high
+     - Free-running configuration transfer. The intake stays closed after rst_n until the first transfer lands.
+       Minimum reset lengths are derived.
+     - test=reset_alone resets each domain in mid-traffic after an odd and an even number of writes and compares the
+       configuration in use with the ring's. test=config.
+     - bench run
+   * - 7
+     - tck is parked and trst_n is pulsed at power-up. A TAP with synchronous reset keeps its power-up state, and a
+       start bit of 1 launches BIST. A synchronized release also loses the first tck edges.
+     - medium
+     - The TAP controller, instruction register and BIST_CTRL are reset asynchronously by trst_n and are not
+       scanned. The first tck edge acted on is stated.
+     - test=tap pulses trst_n with tck stopped and checks IDCODE and an idle BIST from the stated edge.
+     - bench run
+   * - 8
+     - Bump grids placed from the die origin leave pads hanging off the die and a corner far from any VSS pad. A
+       sheet estimate gives 3.4% drop against 3%.
+     - medium
+     - The two grids are placed as one centred 24 um lattice, with every pad whole on the die. The M8 and M9 straps
+       are sized from a drop estimate at the first placed run.
+     - Static IR drop at the first routed run, with the bumps as sources, and a drop estimate at placement.
+     - planned
+   * - 9
+     - ASAP7 scan flops have no asynchronous reset, so the reset synchronizers cannot be scan flops.
+     - low
+     - The synchronizer flops stay out of scan and test_mode bypasses them.
+     - flow/check_targets.py lists the unscanned flops with their reason.
+     - planned
+   * - 10
+     - Codewords inside the engines at a BIST start are read from list banks under test and leave corrupted and
+       uncounted.
+     - medium
+     - A start closes the intake and waits for the buffer, engines and output to drain before BIST takes the
+       macros.
+     - test=bist starts a run during traffic and checks that every codeword is output correctly or counted as
+       dropped.
+     - bench run
+   * - 11
+     - The capture flops at the west edge and the output flops at the east edge, some 120 um apart, must all arrive
+       within 30 ps of their mean.
+     - medium
+     - The clock tree balances both edges' port registers to the mean.
+     - Signoff clocks at the first routed run.
+     - planned
+   * - 12
+     - Every fakeram input needs about 50 ps of hold at every corner, so the 628 macro inputs need some 3,000 hold
+       buffers.
+     - low
+     - The channels in front of the macro pin edges leave room for them.
+     - Placed utilization in flow/check_targets.py, and hold at the first routed run.
+     - planned
+
+The same review raised the lesser points of Table 2 without working them through. Each has a fix or a stated
+outcome.
+
+.. list-table:: Table 2  Lesser points of the architecture review
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - L1
+     - A full flag that frees a slot in the cycle its read is issued lets a write overwrite the codeword before its
+       read data is captured.
+     - medium
+     - A slot is free again only after its read data has been captured.
+     - test=overflow
+     - bench run
+   * - L2
+     - The next codeword reaches an engine's LRP finder while the candidate generator still works on the current
+       one, so shared hard decisions and LRP magnitudes would be overwritten.
+     - medium
+     - The candidate generator keeps its own copy of the hard decision and LRP magnitudes, and the engine its own
+       copy of the codeword and configuration.
+     - test=burst dispatches to each engine every 32 cycles. test=workload.
+     - bench run
+   * - L3
+     - A tournament with one comparison level per stage for the five LRPs takes near 900 ps at SS.
+     - medium
+     - A flatter structure spread over the 5 cycles of the LRP finder.
+     - Placement timing report.
+     - planned
+   * - L4
+     - LIST_SIZE 0 or above 16 and a saturation above 31 had no stated outcome.
+     - low
+     - LIST_SIZE 0 is stored as 1 and 17 to 31 as 16. LLR_SAT keeps 5 bits, so it cannot exceed 31.
+     - test=config
+     - bench run
+   * - L5
+     - Engine bands of about 44 um around 42 um macros are dense.
+     - low
+     - Halos cover the pin channels only and rows are filled flush with the macro edges.
+     - flow/check_targets.py checks utilization and keep-outs at placement.
+     - planned
+   * - L6
+     - Only M6 runs west to east over the 256x128 banks.
+     - low
+     - None needed. Each bank is 84 um tall, which gives over 1,300 M6 tracks for the roughly 130 signals that cross
+       it.
+     - Routing congestion at the first routed run.
+     - planned
+
+2 Second review
+===============
+
+A second review of the interfaces, resets and latency rule found the cases of Table 3. The fixes are part of the
+specification.
+
+.. list-table:: Table 3  Findings of the second review
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - S1
+     - ring_rst_n falls just before a ring_clk edge. The synchronizer output, asserted at once, reaches the
+       synchronous reset of the output register inside its setup window, so some bits of ring_out take the reset
+       value and others the frame. The same can happen to an LLR beat under rst_n.
+     - high
+     - Two more flops without reset follow each synchronizer, so assertion is synchronous as well as release. The
+       TAP keeps its asynchronous assertion.
+     - test=reset_alone and test=reset_together
+     - bench run
+   * - S2
+     - BIST_CTRL.start is held at 1 and rst_n is pulsed. A start detector whose history is reset sees a new rising
+       edge and starts BIST again in mid-traffic.
+     - high
+     - start is sent as a level, and the clk side is armed only after it has seen the level at 0 since its reset or
+       the last start.
+     - test=bist holds start at 1 and pulses rst_n. test=reset_alone.
+     - bench run
+   * - S3
+     - Codewords arrive in groups of four every 21 cycles, which keeps the 21-cycle arrival rule. Codeword 8 waits 22
+       cycles, and a bank collision adds one, so its latency exceeds 96.
+     - high
+     - The latency contract is stated on dispatch times, d_k = max(a_k + P, d_(k-1) + 1, d_(k-4) + 32) plus a
+       collision cycle.
+     - test=jitter, generated from this rule, and test=burst.
+     - bench run
+   * - S4
+     - rst_n falls in mid-sector. The intake opens on the next codeword, which belongs to the cut sector, and the
+       LDPC decoder receives it as a continuation of the output before the reset, with codewords lost in between.
+     - high
+     - rst_n puts the intake in drop-until-sof state, and it accepts only from the next llr_in_sof after the first
+       configuration transfer lands.
+     - test=reset_alone
+     - bench run
+   * - S5
+     - trst_n is released through a synchronizer. The TAP stays in reset for the first tck edges after the release,
+       and the tms values driven on them are lost, so the scan ends in the wrong state.
+     - medium
+     - trst_n drives the asynchronous reset of the TAP flops directly.
+     - test=tap
+     - bench run
+   * - S6
+     - A new dispatch reaches an engine while its older codeword's list is still being read. A combiner that reads
+       the current bank bit and configuration combines the older codeword from the wrong bank or with the new
+       configuration.
+     - high
+     - The bank bit and the configuration are sampled at dispatch and travel with the codeword.
+     - test=config and test=workload, with the RTL assertion on list bank read and write.
+     - bench run
