@@ -31,8 +31,8 @@ module candidate_generator (
   logic [5:0]  stage_sum_high;
 
   // Pattern counter
-  // A load ends the previous codeword's count: starts are at least 32 cycles
-  // apart, so its last pattern is generated in the cycle of the load.
+  // Starts can be exactly 32 cycles apart, so a load may come in the cycle of
+  // the previous codeword's last pattern and restarts the count.
   always_ff @(posedge clk) begin
     if (rst) begin
       running       <= 1'b0;

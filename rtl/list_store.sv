@@ -79,9 +79,9 @@ module list_store (
 
   // Shadow list
   // Entry 0 is written straight from the sorter in the first write cycle, in
-  // which the shadow takes entries 1 to 15; the sorter may then be refilled.
-  // The shadow shifts in zeros in every other cycle, so it goes quiet after
-  // the last write without a hold path.
+  // which the shadow takes entries 1 to 15. The sorter may be refilled from
+  // the next cycle on. In all other cycles the shadow shifts in zeros, so it
+  // goes quiet after the last write without a hold path.
   always_ff @(posedge clk) begin
     if (write_busy && write_count == 4'd0) begin
       for (int k = 0; k < 15; k++) begin

@@ -71,8 +71,8 @@ module lrp_finder (
   // Search sequence
   // ==========================================================================
 
-  // Each position takes two cycles: the upper cycle keeps the remaining
-  // positions with the smallest magnitude bits 4 to 2, the lower cycle
+  // Each position takes two cycles. The upper cycle keeps the remaining
+  // positions with the smallest magnitude bits 4 to 2, and the lower cycle
   // narrows them on bits 1 and 0 and takes the lowest index.
   always_ff @(posedge clk) begin
     if (rst) begin
