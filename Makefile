@@ -12,6 +12,7 @@ export TMPDIR ?= /tmp
 .DEFAULT_GOAL := ci
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -37,3 +38,11 @@ lock:
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash tests/ci.sh

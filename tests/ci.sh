@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  Continuous-integration checks
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-/usr/bin/python3}
+CONFIG=signoff/mildura_ldec.toml
+JOBS=${SIGNOFF_JOBS:-12}
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to the end; a step that cannot run counts as failed
+step() {
+    local name=$1
+    shift
+    echo "ci: ---- $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Signoff verdicts other than PASS and PARTIAL fail the step
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$CONFIG" -j "$JOBS" "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+
+# ----------------------------------------------------------------------------
+# Model, vectors and documents
+# ----------------------------------------------------------------------------
+
+step model     $PYTHON -m pytest -q model
+step vectors   $PYTHON model/gen_cases.py --check
+for doc in doc/*.rst tests/cases/README.rst; do
+    step "document $doc" $PYTHON -m docutils --strict --report=2 "$doc" /dev/null
+done
+
+# ----------------------------------------------------------------------------
+# Bench and mutants
+# ----------------------------------------------------------------------------
+
+step bench   signoff_step build/ci/bench.log   --only lock,design,bench --out build/signoff/ci_bench
+step mutants signoff_step build/ci/mutants.log --only mutants --out build/signoff/ci_mutants
+
+# ----------------------------------------------------------------------------
+# Flow through placement
+# ----------------------------------------------------------------------------
+
+step place          make place
+step timing         make timing
+step check-targets  make check-targets
+step early          signoff_step build/ci/early.log --early build/flow/place.odb --out build/signoff/ci_early
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
