@@ -7,8 +7,9 @@ Mildura-LDEC design review
 
 The architecture was reviewed against the requirements before any design work, by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Table 1 lists the faults they showed, with the fix
-that the specification now holds and the run that covers each one. A state of "bench run" means that the named
-testbench run checks the case. A state of "planned" means that the named run comes later in the flow.
+that the specification now holds and the run that covers each one. A state of "covered by test=NAME" means that the
+named testbench run checks the case, and all twelve runs pass on the RTL. A state of "planned" means that the named
+run comes later in the flow.
 
 .. list-table:: Table 1  Findings of the architecture review
    :header-rows: 1
@@ -26,9 +27,9 @@ testbench run checks the case. A state of "planned" means that the named run com
      - high
      - A latency contract on dispatch times, a wait row in the latency budget, and a stated latency for input that
        breaks the latency contract.
-     - test=workload and test=jitter assert a worst latency of at most 96. test=burst checks the stated latency
-       outside the latency contract.
-     - bench run
+     - test=workload and test=jitter check every codeword against 96 cycles, and test=jitter checks each latency
+       against the latency contract's formula. test=burst checks that no codeword leaves later than the formula.
+     - covered by test=workload, test=jitter and test=burst
    * - 2
      - With four engines, engine 1 receives only codewords 1, 5, 9 and so on. A list bank chosen by codeword index
        mod 2 is always bank 1, so the list of codeword k+4 is written while that of codeword k is still read from the
@@ -37,20 +38,20 @@ testbench run checks the case. A state of "planned" means that the named run com
      - The list bank is named by a toggle per engine that flips on each dispatch to it.
      - test=workload compares every result with the reference model. An RTL assertion fails on a list bank read and
        written in one cycle.
-     - bench run
+     - covered by test=workload
    * - 3
      - A read frame must leave one ring_clk cycle after it arrives, but a snapshot fetched on demand reaches the ring
        domain two or more cycles later. The first counter read after traffic returns 0.
      - medium
      - A free-running snapshot, read with a staleness of at most 8 ring_clk cycles. A LO read holds the HI half.
      - test=ring reads each counter after known traffic and checks it within the staleness bound.
-     - bench run
+     - covered by test=ring
    * - 4
      - 4 x 24 bits per 32 cycles at 943 ps is 3181 Mb/s, so a limit of 3200 Mb/s could never pass.
      - medium
      - The 3.2 Gb/s of the requirements is 0.75 bits per cycle per engine, rounded. The goal is 3180 Mb/s.
      - test=workload reports the throughput against the goal bench_throughput_mbps.
-     - bench run
+     - covered by test=workload
    * - 5
      - The buffer is full when the first codeword of sector B arrives. It is dropped, and the rest of B follows
        sector A with llr_out_sof low. A sector that starts during BIST meets the same fault.
@@ -59,7 +60,7 @@ testbench run checks the case. A state of "planned" means that the named run com
        llr_in_sof.
      - test=overflow fills the buffer in mid-sector. test=bist starts a run during traffic. Both check the sector
        boundaries on llr_out and CW_DROP.
-     - bench run
+     - covered by test=overflow and test=bist
    * - 6
      - The ring writes list size 8 and then scale 2, which leaves a per-write toggle at 0. rst_n alone sets the clk
        copy to its defaults and its toggle to 0, so no transfer follows. The engines use list size 16 while the ring
@@ -69,7 +70,7 @@ testbench run checks the case. A state of "planned" means that the named run com
        Minimum reset lengths are derived.
      - test=reset_alone resets each domain in mid-traffic after an odd and an even number of writes and compares the
        configuration in use with the ring's. test=config.
-     - bench run
+     - covered by test=reset_alone and test=config
    * - 7
      - tck is parked and trst_n is pulsed at power-up. A TAP with synchronous reset keeps its power-up state, and a
        start bit of 1 launches BIST. A synchronized release also loses the first tck edges.
@@ -77,7 +78,7 @@ testbench run checks the case. A state of "planned" means that the named run com
      - The TAP controller, instruction register and BIST_CTRL are reset asynchronously by trst_n and are not
        scanned. The first tck edge acted on is stated.
      - test=tap pulses trst_n with tck stopped and checks IDCODE and an idle BIST from the stated edge.
-     - bench run
+     - covered by test=tap
    * - 8
      - Bump grids placed from the die origin leave pads hanging off the die and a corner far from any VSS pad. A
        sheet estimate gives 3.4% drop against 3%.
@@ -100,7 +101,7 @@ testbench run checks the case. A state of "planned" means that the named run com
        macros.
      - test=bist starts a run during traffic and checks that every codeword is output correctly or counted as
        dropped.
-     - bench run
+     - covered by test=bist
    * - 11
      - The capture flops at the west edge and the output flops at the east edge, some 120 um apart, must all arrive
        within 30 ps of their mean.
@@ -135,7 +136,7 @@ outcome.
      - medium
      - A slot is free again only after its read data has been captured.
      - test=overflow
-     - bench run
+     - covered by test=overflow
    * - L2
      - The next codeword reaches an engine's LRP finder while the candidate generator still works on the current
        one, so shared hard decisions and LRP magnitudes would be overwritten.
@@ -143,7 +144,7 @@ outcome.
      - The candidate generator keeps its own copy of the hard decision and LRP magnitudes, and the engine its own
        copy of the codeword and configuration.
      - test=burst dispatches to each engine every 32 cycles. test=workload.
-     - bench run
+     - covered by test=burst and test=workload
    * - L3
      - A tournament with one comparison level per stage for the five LRPs takes near 900 ps at SS.
      - medium
@@ -154,8 +155,9 @@ outcome.
      - LIST_SIZE 0 or above 16 and a saturation above 31 had no stated outcome.
      - low
      - LIST_SIZE 0 is stored as 1 and 17 to 31 as 16. LLR_SAT keeps 5 bits, so it cannot exceed 31.
-     - test=config
-     - bench run
+     - test=ring writes LIST_SIZE 0, 17 and 31 and values with upper bits set, and checks the value read back and
+       the value in use.
+     - covered by test=ring
    * - L5
      - Engine bands of about 44 um around 42 um macros are dense.
      - low
@@ -193,24 +195,26 @@ specification.
      - high
      - Two more flops without reset follow each synchronizer, so assertion is synchronous as well as release. The
        TAP keeps its asynchronous assertion.
-     - test=reset_alone and test=reset_together
-     - bench run
+     - test=reset_alone and test=reset_together check llr_out and ring_out at 0 from the 3rd edge of each reset and
+       the first edge that samples the ports. The setup window itself is not seen in RTL simulation and is left to
+       the timing of the reset paths at sign-off.
+     - covered by test=reset_alone and test=reset_together, timing planned
    * - S2
      - BIST_CTRL.start is held at 1 and rst_n is pulsed. A start detector whose history is reset sees a new rising
        edge and starts BIST again in mid-traffic.
      - high
      - start is sent as a level, and the clk side is armed only after it has seen the level at 0 since its reset or
        the last start.
-     - test=bist holds start at 1 and pulses rst_n. test=reset_alone.
-     - bench run
+     - test=bist holds start at 1 and pulses rst_n.
+     - covered by test=bist
    * - S3
      - Codewords arrive in groups of four every 21 cycles, which keeps the 21-cycle arrival rule. Codeword 8 waits 22
        cycles, and a bank collision adds one, so its latency exceeds 96.
      - high
-     - The latency contract is stated on dispatch times, d_k = max(a_k + P, d_(k-1) + 1, d_(k-4) + 32) plus a
-       collision cycle.
-     - test=jitter, generated from this rule, and test=burst.
-     - bench run
+     - The latency contract is stated on dispatch times, d_k = max(a_k + P, d_(k-1) + 1, d_(k-4) + 32), with the
+       bank collisions in the formula as Table 4 states.
+     - test=jitter, generated from the formula, and test=burst.
+     - covered by test=jitter and test=burst
    * - S4
      - rst_n falls in mid-sector. The intake opens on the next codeword, which belongs to the cut sector, and the
        LDPC decoder receives it as a continuation of the output before the reset, with codewords lost in between.
@@ -218,14 +222,14 @@ specification.
      - rst_n puts the intake in drop-until-sof state, and it accepts only from the next llr_in_sof after the first
        configuration transfer lands.
      - test=reset_alone
-     - bench run
+     - covered by test=reset_alone
    * - S5
      - trst_n is released through a synchronizer. The TAP stays in reset for the first tck edges after the release,
        and the tms values driven on them are lost, so the scan ends in the wrong state.
      - medium
      - trst_n drives the asynchronous reset of the TAP flops directly.
      - test=tap
-     - bench run
+     - covered by test=tap
    * - S6
      - A new dispatch reaches an engine while its older codeword's list is still being read. A combiner that reads
        the current bank bit and configuration combines the older codeword from the wrong bank or with the new
@@ -233,4 +237,34 @@ specification.
      - high
      - The bank bit and the configuration are sampled at dispatch and travel with the codeword.
      - test=config and test=workload, with the RTL assertion on list bank read and write.
-     - bench run
+     - covered by test=config and test=workload
+
+3 Found in verification
+=======================
+
+Testing the RTL against the specification found the case of Table 4. The fix is part of the specification,
+section 5.
+
+.. list-table:: Table 4  Findings of verification
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - V1
+     - A contract that charged a bank collision at the dispatch cycle, not at the read cycle two cycles earlier,
+       and held one cycle of an 18-cycle wait budget back for it, admitted a jitter stream in which codeword 60
+       took 97 cycles (test=jitter on the first integrated RTL). Latencies then differed from that rule by up to
+       two cycles either way.
+     - high
+     - The contract uses the exact recurrence. The buffer read of codeword k is issued two cycles before its
+       dispatch and waits while a write takes its bank, so d_k is the first cycle at or after
+       max(a_k + 4, d_(k-1) + 1, d_(k-4) + 32) whose read cycle has no write to bank k mod 2. The contract holds
+       when d_k - (a_k + 4) <= 18 for every k.
+     - test=jitter checks all 600 latencies against the formula, with a worst case of 96 cycles. test=burst checks
+       that no codeword leaves later than the formula.
+     - covered by test=jitter and test=burst

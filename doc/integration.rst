@@ -47,12 +47,13 @@ from the next rising tck edge.
 
 After rst_n and ring_rst_n are both released, the first configuration transfer lands within 13 ring_clk cycles and 9
 clk cycles of the later release, about 113 ns. Codewords before that are dropped and counted, and the intake accepts
-from the first codeword with llr_in_sof = 1 after it. The detector should therefore start its first sector after this
-time. Configuration written over the ring before the first sector is in use for it when the write comes at least 8
+from the first codeword with llr_in_sof = 1 after it. A sector start sampled at the first edge after rst_n is accepted
+only when the transfer has already landed, which depends on the phase of the handshake. The detector should therefore
+start its first sector after this time. Configuration written over the ring before the first sector is in use for it when the write comes at least 8
 ring_clk cycles and 4 clk cycles before that sector's first codeword.
 
 After ring_rst_n the configuration registers return to their defaults, and the ring master writes them again.
-Each reset may be asserted alone in mid-traffic. What it does is given in the Mildura-LDEC specification, Table 5.
+Each reset may be asserted alone in mid-traffic. What it does is given in the Mildura-LDEC specification, Table 7.
 rst_n alone loses the codewords in flight and the current sector, and the LDPC decoder sees the next output at the
 start of a later sector.
 
@@ -77,7 +78,8 @@ in Run-Test/Idle. Bits are listed in the order of the tck edges, and tap_tdi is 
      - tap_tdi carries bits 0 to N - 1 of the new value. tap_tdo gives bits 0 to N - 1 of the captured value.
 
 Five rising edges with tap_tms = 1, or trst_n, put the controller in Test-Logic-Reset, and one edge with tap_tms = 0
-then brings it to Run-Test/Idle. To run BIST on every macro and read the result:
+then brings it to Run-Test/Idle. Only trst_n clears BIST_CTRL. The BIST mask must not change while start is 1, so the
+mask is set together with start in one scan and start is cleared with the mask unchanged. To run BIST on every macro and read the result:
 
 1. Load BIST_CTRL (tap_tdi 0, 1, 0, 0).
 2. Scan 11 bits of 11'h7FF, which sets start and all ten mask bits.
@@ -97,7 +99,7 @@ and a run in progress completes.
 4 Scan
 ======
 
-The block has 16 scan chains of equal length within one flop, about 625 flops each. scan_in[15:0] is fed by the
+The block has 16 scan chains of equal length within one flop, about 735 flops each at the first synthesis. scan_in[15:0] is fed by the
 chip's run-length test-data decompressor, so the chains need equal length and the block holds no decompression logic
 of its own. A Hybrid Test Compression Technique for Efficient Testing of Systems-on-a-Chip describes run-length codes
 of the kind such a decompressor expands. scan_out[15:0] returns the chain outputs to the chip. In the RTL scan_out is
@@ -107,7 +109,7 @@ The chains are ordered by placement. A DLLx1 lockup latch sits wherever a chain 
 The scan flops are SDFH cells, and a chain stitched through a QN output inverts its data there, so the pattern
 generation takes each chain's polarity from the final netlist. The reset synchronizer flops and the tck flops are not
 scanned. scan_en opens every clock gate, and test_mode makes every reset synchronizer's output follow its pin, so
-rst_n and ring_rst_n are controlled directly in test. Shift runs at 100 MHz, so one chain load takes about 6.3 us.
+rst_n and ring_rst_n are controlled directly in test. Shift runs at 100 MHz, so one chain load takes about 7.4 us.
 
 5 Mode pins
 ===========
@@ -191,8 +193,8 @@ the LDPC decoder's input path. Every input is timed as driven by a BUFx2_ASAP7_7
 ===================
 
 Each rail is fed from 16 um bumps on a 48 um grid, with the VSS grid offset by 24 um in x and y. The bump positions
-for the planned 120 x 193 um die are given in the Mildura-LDEC specification, Table 10, and move with the outline
-frozen at RTL freeze. The block must be placed in the chip so that these sites lie on the chip's bump grid.
+for the 137.160 x 219.456 um die are given in the Mildura-LDEC specification, Table 13, and are fixed with the
+outline at RTL freeze. The block must be placed in the chip so that these sites lie on the chip's bump grid.
 
 The block's static IR drop limit is 3% per rail at 1.25 times sustained decode power, which is 2.4% at the
 workload's power. This limit covers the drop from the block's bumps to its cells only. The drop from the supply to

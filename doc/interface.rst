@@ -208,7 +208,7 @@ llr_out_valid is 0.
 3 Register ring
 ===============
 
-The ring node passes every frame on after one ring_clk cycle. Table 2 gives the frame format.
+The ring node passes every frame on through one register stage. Table 2 gives the frame format.
 
 .. list-table:: Table 2  Ring frame
    :header-rows: 1
@@ -230,11 +230,12 @@ The ring node passes every frame on after one ring_clk cycle. Table 2 gives the 
      - data
      - Write data, or read data on the way back
 
-Every frame that is sampled with ring_in_valid = 1 leaves on ring_out_valid and ring_out_data at the next rising edge
-of ring_clk. A read frame whose node id is 5 leaves with [15:0] replaced by the register's value, or by 0 for an
+A frame sampled with ring_in_valid = 1 at ring_clk edge E is driven on ring_out_valid and ring_out_data from edge E,
+after the clock-to-output delay, so it appears on ring_out one ring_clk cycle after it was presented on ring_in. A
+read frame whose node id is 5 leaves with [15:0] replaced by the register's value, or by 0 for an
 unmapped address. A write frame whose node id is 5 updates the register and leaves unchanged. A write to a read-only
-or unmapped address changes nothing. Frames for other nodes leave unchanged. When ring_in_valid is 0, ring_out_valid
-is 0 at the next edge and ring_out_data has no meaning.
+or unmapped address changes nothing. Frames for other nodes leave unchanged. An edge that samples ring_in_valid = 0
+drives ring_out_valid and ring_out_data to 0.
 
 Table 3 is the register map. Unused data bits read as 0.
 
@@ -307,7 +308,8 @@ Table 3 is the register map. Unused data bits read as 0.
 
 The four counters are 32 bits wide in the clk domain, wrap, and are cleared by rst_n only. A free-running toggle
 handshake copies all four, taken in one clk cycle, into a snapshot in the ring domain continually. A read returns a
-snapshot taken no more than 8 ring_clk cycles before the read frame arrives. Reading a _LO address returns bits
+snapshot taken no more than 8 ring_clk cycles before the read frame arrives. The exception is the start of the ring
+domain after ring_rst_n, when the snapshot is 0 until the first copy after the reset lands (Table 10). Reading a _LO address returns bits
 [15:0] of the latest snapshot and loads that snapshot's bits [31:16] into the counter's HI holding register. Reading
 the _HI address returns the holding register, which is 0 after ring_rst_n. A LO read followed by a HI read of the same
 counter thus gives one consistent 32-bit value.
@@ -351,6 +353,12 @@ nearest tap_tdo, so bit 0 leaves first and the bit shifted in first lands in bit
 on the rising edge of tck. tap_tdo changes on the falling edge and carries the shift stage in Shift-IR and Shift-DR,
 and is 0 in every other state. The IDCODE value is 32'h14C4_4001, with the fields of Table 5.
 
+Update-IR and Update-DR take effect at the rising edge of tck that leaves the Update state, half a cycle after the
+falling edge that IEEE 1149.1 names. In Test-Logic-Reset the instruction register returns to IDCODE at each rising
+edge of tck that finds the controller there, also half a cycle after the standard's falling edge, and trst_n sets it
+at once. BIST_CTRL is cleared by trst_n only. Reaching Test-Logic-Reset through
+tap_tms leaves it unchanged, so a start and mask set before stay in force.
+
 .. list-table:: Table 5  IDCODE
    :header-rows: 1
    :widths: 15 25 20 40
@@ -376,7 +384,8 @@ and is 0 in every other state. The IDCODE value is 32'h14C4_4001, with the field
      - 1
      - required by IEEE 1149.1
 
-Table 6 gives BIST_CTRL. Capture-DR loads its current value and Update-DR writes the shifted value.
+Table 6 gives BIST_CTRL. Capture-DR loads its current value and Update-DR writes the shifted value. Its reset is
+trst_n.
 
 .. list-table:: Table 6  BIST_CTRL
    :header-rows: 1
@@ -393,7 +402,9 @@ Table 6 gives BIST_CTRL. Capture-DR loads its current value and Update-DR writes
    * - [10:1]
      - mask
      - 0
-     - Bit 1 + m set tests macro m. Copied into clk when a run starts.
+     - Bit 1 + m set tests macro m. Sampled in clk when a run starts, so it must not be rewritten while start is
+       1. The two list banks of an engine share one BIST chip enable, so both are exercised when either of their
+       bits is set.
 
 Table 7 gives BIST_STATUS. Capture-DR loads it and Update-DR does nothing.
 
@@ -412,7 +423,8 @@ Table 7 gives BIST_STATUS. Capture-DR loads it and Update-DR does nothing.
      - 1 from the end of a run until the next start or rst_n
    * - [11:2]
      - fail
-     - Bit 2 + m is 1 when any read of macro m mismatched. Valid and stable while done is 1.
+     - Bit 2 + m is 1 when macro m is masked and any of its reads mismatched. Stable while done is 1, and read as 0
+       unless done is 1.
 
 Table 8 numbers the macros for the mask and the fail bits.
 
@@ -433,11 +445,12 @@ Table 8 numbers the macros for the mask and the fail bits.
 
 start crosses to clk through a two-flop synchronizer. The clk side is armed once it has seen the synchronized level
 at 0 since its own reset or since the last start. A start fires when the level is 1, the detector is armed and BIST
-is idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. A run closes the intake, waits
-until the buffer is empty and every engine and the output are idle, then runs March C- on the masked macros in
-parallel, and ends with the buffer and engines empty and the intake reopened. The March and its duration are given
-in the Mildura-LDEC specification, section 11. busy and done reach tck through two-flop synchronizers. BIST_CTRL is
-written only while busy is 0, or with an unchanged mask.
+is idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. The mask is sampled at the clk
+edge at which the start fires. While start is 1 the mask is left unchanged, and a write that sets start from 0 to 1
+may set the mask at the same time. A run closes the intake, waits until the buffer is empty and dispatch, every
+engine and llr_out are idle, then runs March C- on the macros of the mask in parallel. At the end the buffer
+pointers and the dispatch order restart and the intake reopens. The March and its duration are given in the
+Mildura-LDEC specification, section 11. busy and done reach tck through two-flop synchronizers.
 
 5 Reset behaviour at the ports
 ==============================
@@ -455,8 +468,8 @@ is the first edge at which it samples its ports.
      - behaviour
    * - llr_in_*
      - rst_n
-     - Ignored and not counted in reset. After release, codewords are dropped and counted in CW_DROP until the first
-       configuration transfer lands, and the intake then waits in drop-until-sof state.
+     - Ignored and not counted in reset. From the 5th rising edge after rst_n rises, codewords are dropped and
+       counted in CW_DROP until the first configuration transfer lands and a codeword with llr_in_sof = 1 arrives.
    * - llr_out_valid, llr_out_sof, llr_out_empty
      - rst_n
      - 0 from the 3rd rising edge after rst_n falls. Codewords in flight are lost and not counted.
@@ -468,10 +481,10 @@ is the first edge at which it samples its ports.
      - Ignored in reset.
    * - ring_out_valid, ring_out_data
      - ring_rst_n
-     - 0 in reset.
+     - 0 from the 3rd rising edge after ring_rst_n falls.
    * - tap_tms, tap_tdi
      - trst_n
-     - Ignored while trst_n is 0. The controller is held in Test-Logic-Reset with IDCODE selected.
+     - Ignored while trst_n is 0. The controller is held in Test-Logic-Reset with IDCODE selected and BIST_CTRL 0.
    * - tap_tdo
      - trst_n
      - 0 while trst_n is 0.
@@ -492,7 +505,7 @@ free.
    * - case
      - outcome
    * - Buffer write and dispatch read on one bank in one cycle
-     - The write wins. The read waits one cycle, which is the collision cycle of the latency contract.
+     - The write wins. The read waits one cycle, and the dispatch with it, as the latency contract states.
    * - Codeword arriving at a full buffer
      - Dropped and counted in CW_DROP, and the intake enters drop-until-sof state. A slot being read counts as
        full until its read data has been captured.
@@ -504,8 +517,8 @@ free.
    * - Ring write during a configuration transfer
      - The transfer in flight carries the values copied when it started. The write goes with the next transfer and is
        in use within 8 ring_clk cycles and 4 clk cycles.
-   * - Configuration transfer landing at the edge of a dispatch
-     - The dispatched codeword takes the configuration held before that edge.
+   * - Configuration transfer landing at the edge that captures a codeword's read data
+     - The codeword takes the configuration held before that edge, and the transfer applies from the next one.
    * - Two configuration registers written in consecutive frames
      - They can land in separate transfers, so one codeword can be dispatched with one changed and the other not.
    * - Ring read of a counter at the edge where a snapshot lands
@@ -522,30 +535,36 @@ free.
        Codewords accepted before are decoded and output. BIST takes the macros only once the buffer is empty and the
        engines and output are idle. Afterwards the intake reopens, in drop-until-sof state if anything was dropped.
    * - BIST start while BIST runs
-     - No effect on the run. If start went to 0 and back to 1 during the run, one new run starts when the current one
-       ends. If start stayed at 1, nothing more happens.
+     - No effect on the run, because a start fires only when BIST is idle. If start went to 0 and back to 1 during
+       the run, one new run starts when the current one ends, with the mask held then. If start stayed at 1, nothing
+       more happens.
+   * - BIST_CTRL mask rewritten while start is 1
+     - Not allowed. The mask is sampled without a synchronizer at the edge at which a start fires, which can be the
+       end of a run in progress.
    * - Capture of BIST_STATUS while busy or done changes
      - The order is free. The capture sees the old or the new value of each bit, and the fail mask is read while
        done is 1, when it is stable.
    * - rst_n alone
-     - As in the Mildura-LDEC specification, Table 5. A running BIST is aborted with busy 0 and done 0. A start held at
+     - As in the Mildura-LDEC specification, Table 7. A running BIST is aborted with busy 0 and done 0. A start held at
        1 does not start BIST again.
    * - ring_rst_n alone
-     - As in the Mildura-LDEC specification, Table 5. Codewords go on being decoded with the configuration in use
+     - As in the Mildura-LDEC specification, Table 7. Codewords go on being decoded with the configuration in use
        until the defaults land.
    * - trst_n alone
-     - As in the Mildura-LDEC specification, Table 5. start goes to 0, which arms the detector for the next start.
+     - As in the Mildura-LDEC specification, Table 7. start goes to 0, which arms the detector for the next start.
    * - Resets together, in any order of release
-     - Each domain as alone. The first configuration transfer starts once both clk and ring_clk logic are out of
-       reset, and the intake then opens at the next codeword with llr_in_sof = 1.
+     - Each domain as alone. The intake opens at the first configuration transfer that lands once both clk and
+       ring_clk logic are out of reset, and then accepts from the next codeword with llr_in_sof = 1.
    * - Ring frame in the first cycle after ring_rst_n
      - A frame sampled at the 5th rising edge after ring_rst_n rises is handled normally. A read returns the
-       register defaults, and a counter read returns 0 until the first snapshot lands, within 8 ring_clk cycles.
-       Frames sampled earlier are ignored.
+       register defaults. A counter read sampled at the 5th to 8th edge returns 0, and from the 9th edge a counter
+       read returns a snapshot. Frames sampled earlier are ignored.
    * - Codeword in the first cycle after rst_n
-     - A codeword sampled at the 5th rising edge after rst_n rises is dropped and counted in CW_DROP, because the
-       intake is closed until the first configuration transfer lands. The intake then accepts from the next
-       codeword with llr_in_sof = 1.
+     - The outcome is free between two. A codeword sampled at the 5th rising edge after rst_n rises is accepted when
+       it carries llr_in_sof = 1 and the first configuration transfer has landed at that edge, which the transfer's
+       request synchronizer allows because it has no reset. Otherwise it is dropped and counted in CW_DROP, and the
+       intake accepts from the next codeword with llr_in_sof = 1 after the transfer lands. The sector rule holds in
+       both cases.
    * - trst_n with tck stopped
      - The TAP resets without a tck edge, and IDCODE is selected. The controller acts on the first rising edge of tck
        after trst_n rises, given at least 10 ns after the release.

@@ -9,7 +9,7 @@ Mildura-LDEC is a soft-output list decoder for the 24-bit MTR code of a two-read
 one codeword of 24 five-bit LLRs per input beat from the two-dimensional detector, decodes it by a 32-pattern list
 search in one of four engines, and returns 24 six-bit extrinsic LLRs per output beat to the LDPC decoder, in input
 order. Configuration and status are reached over a register ring, and memory BIST is started and read through an
-IEEE 1149.1 TAP. The block is flat, has one level, and is built in ASAP7 at 1.06 GHz with about 50,000 cells and 10
+IEEE 1149.1 TAP. The block is flat, has one level, and is built in ASAP7 at 1.06 GHz with about 61,000 cells and 10
 SRAM macros.
 
 The names in Table 1 are used in every file of the project and in the sign-off limits.
@@ -66,7 +66,7 @@ LLR i of a codeword is llr_in_data[5i+4:5i] and its result is llr_out_data[6i+5:
      -
    * - LRP finder
      - per engine
-     - Finds the five least reliable positions over 5 cycles.
+     - Finds the five least reliable positions, two cycles per position.
      -
    * - candidate generator
      - per engine
@@ -78,28 +78,59 @@ LLR i of a codeword is llr_in_data[5i+4:5i] and its result is llr_out_data[6i+5:
      -
    * - metric sorter
      - per engine
-     - Keeps the best 16 valid candidates in a sorted register list with one insertion per cycle, then copies the
-       list to a shadow list.
-     - 2 x 16 x 33 flops
+     - Keeps the best 16 valid candidates in a sorted register list with one insertion per cycle.
+     - 16 x 33 flops
    * - list store
      - per engine
-     - Writes the shadow list in 16 cycles to the bank named by the engine's toggle, which flips on each dispatch to
-       that engine, while the combiner reads the other bank.
-     - 2 x fakeram7_256x34
+     - Writes the list in 16 cycles to the bank named by bit 0 of the engine's dispatch count, while the combiner
+       reads the other bank. Entry 0 comes straight from the sorter and entries 1 to 15 from a shadow list.
+     - 15 x 33 flops, 2 x fakeram7_256x34
    * - LLR combiner
      - per engine
-     - Computes each position's result from the list.
-     - 48 x 8 flops
+     - Scales each metric as it is read and computes each position's result from the list.
+     - 48 x 11 flops
    * - output merge
      - 1
      - Passes one engine result per cycle to the east-edge output flops.
      - 147 flops
 
-A list word holds the 24-bit pattern, the 8-bit metric, an entry-valid bit and the codeword's sof bit. Each engine
-takes a copy of its codeword, the list bank toggle and the configuration at its dispatch, and runs a fixed 32-cycle
-schedule from that cycle whatever the configuration. Results therefore leave in dispatch order, which is input order,
-and the merge needs no reorder buffer. Two results never reach the merge in one cycle, because dispatches are at least
-one cycle apart and every engine has the same latency.
+Each engine accepts a start at most once every 32 cycles. At its start it copies the codeword, the configuration and
+its own 5-bit dispatch count, and it then runs a fixed schedule of 74 cycles to its output flop whatever the
+configuration (Table 5). Results therefore leave in dispatch order, which is input order, and the merge needs no
+reorder buffer. Two results never reach the merge in one cycle, because dispatches are at least one cycle apart and
+every engine has the same latency.
+
+The engine keeps the codeword's sof bit, list address and configuration in a second copy from 16 cycles after its
+start until the list is written, because the next start may replace the first copy 32 cycles after this one. The
+sorter is refilled by the next codeword from the cycle after entry 0 has been written, so the shadow list holds only
+entries 1 to 15. A list word has the layout of Table 3. Its address is {row, entry}, where entry is the list position
+0 to 15 and row is bits 4:1 of the dispatch count. Bit 0 of the dispatch count selects the bank, so the bank
+alternates on every start of that engine.
+
+.. list-table:: Table 3  List word
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - [33]
+     - sof
+     - llr_in_sof of the codeword
+   * - [32]
+     - valid
+     - The entry holds a valid candidate.
+   * - [31:24]
+     - metric
+     - Metric of the candidate, 0 to 80
+   * - [23:0]
+     - pattern
+     - Candidate bits c[23:0]
+
+The combiner multiplies each metric by the scale s as the entry is read and keeps, for each position and bit value,
+the scaled metric of the first used entry with that value. The list is in ascending order of metric and s is not
+negative, so that entry holds the minimum, and s x M1 - s x M0 = s x (M1 - M0) with no rounding before the shift by
+3. The result therefore equals that of step 7 of section 3 exactly.
 
 3 Decode function
 =================
@@ -125,6 +156,11 @@ l[0] to l[23] and configuration SCALE s (0 to 15), SAT t (0 to 31) and LIST_SIZE
    llr_out_empty is 0.
 8. llr_out_sof is the codeword's llr_in_sof.
 
+A list never holds more than 16 valid candidates, so the limit in step 5 never drops one. Each LRP lies on an even or
+an odd position, so both parity checks are linear in the five flips over GF(2). Either the two checks are independent
+and 8 of the 32 patterns pass them, or all five LRPs share one parity class and 0 or 16 patterns pass. The MTR check
+can only remove patterns.
+
 The worked example below uses the reset configuration (s = 8, t = 31, L = 16). The codeword is
 llr_in_data = 120'h760cbe95b711f6a241160ea3e60f29, and its LLRs, hard decision, magnitudes and results are these:
 
@@ -139,9 +175,9 @@ llr_in_data = 120'h760cbe95b711f6a241160ea3e60f29, and its LLRs, hard decision, 
 The LRPs are positions 7, 4, 15, 2 and 19, with magnitudes 1, 2, 2, 3 and 3. Positions 4 and 15 tie at 2, so
 position 4 comes first. Pattern 1 flips position 7, which makes positions 4 to 7 a run of four ones, so it is invalid.
 Pattern 2 flips position 4 only and leaves odd parity over the even positions, so it is invalid too. Four patterns
-are valid, and Table 3 gives them in list order.
+are valid, and Table 4 gives them in list order.
 
-.. list-table:: Table 3  Sorted list of the worked example
+.. list-table:: Table 4  Sorted list of the worked example
    :header-rows: 1
    :widths: 15 25 20 40
 
@@ -178,66 +214,95 @@ llr_out_empty = 0. With s = 12 and t = 20 the results at positions 2 and 15 beco
 
 Each engine takes one codeword every 32 cycles, so four engines give 4 x 24 bits per 32 cycles, which is 3 bits a
 cycle or 3181 Mb/s at 943 ps. The 3.2 Gb/s of the requirements is this figure rounded (0.75 bits per cycle per
-engine). The sign-off goal is at least 3180 Mb/s, measured by the sustained workload of the testbench. The detector's
-average rate must stay within one codeword per 8 cycles.
+engine). The sign-off goal is at least 3180 Mb/s. The sustained workload of the testbench, one codeword every 8
+cycles, measures 3181.3 Mb/s. The detector's average rate must stay within one codeword per 8 cycles.
 
 5 Latency
 =========
 
 Latency is counted from a codeword's input beat (the clk edge that captures it at the pins) to the clk edge that puts
-its result on llr_out. It is at most 96 cycles for every codeword that keeps to the latency contract below.
+its result on llr_out. A codeword that does not wait for an engine has a latency of L_pipe = 78 cycles. Every
+codeword that keeps to the latency contract below has a latency of at most 96 cycles.
 
-The budget in Table 4 uses the planned pipeline. P is the fixed number of cycles from the input beat to the earliest
-dispatch, and L_pipe is the latency of a codeword that neither waits nor meets a bank collision. The planned values
-are P = 4 and L_pipe = 85. The measured values are fixed by the RTL simulation and are written as P and L_pipe in
-this section.
+Table 5 gives the schedule of a codeword that does not wait. Edge a captures its input beat, and edge s = a + 4 is
+its dispatch, at which its engine starts. P = 4 is the number of cycles from the input beat to the earliest dispatch.
 
-.. list-table:: Table 4  Latency budget
+.. list-table:: Table 5  Schedule of one codeword
    :header-rows: 1
-   :widths: 70 30
+   :widths: 22 78
 
-   * - step
-     - cycles
-   * - input capture, buffer write
-     - 2
-   * - wait for dispatch, within the latency contract
-     - 0 to 96 - L_pipe - 1 (10 planned)
-   * - bank collision at the buffer read
-     - 0 or 1
-   * - buffer read, read-data capture, transfer to the engine
-     - 4
-   * - LRP finder
-     - 5
-   * - 32 candidates through checker and sorter
-     - 34
-   * - shadow copy, list write of 16 entries
-     - 17
-   * - list read of 16 entries with capture
-     - 18
-   * - difference, scale, saturate, merge, output flop
-     - 5
-   * - total
-     - L_pipe to 96 (85 to 96 planned)
+   * - clk edge
+     - step
+   * - a
+     - Input beat captured in the intake flops.
+   * - a + 1
+     - Buffer write.
+   * - a + 2
+     - Buffer read issued.
+   * - a + 3
+     - Read data captured, configuration sampled, start sent to the engine.
+   * - s = a + 4
+     - Engine start. Copy of the codeword, configuration and dispatch count, LRP finder loaded.
+   * - s + 2 + 2j
+     - LRP j found, for j = 0 to 4, two cycles per position.
+   * - s + 3 + p
+     - Test pattern p formed, for p = 0 to 31. It is checked at s + 4 + p.
+   * - s + 5 to s + 36
+     - Sorter insertions, one per pattern.
+   * - s + 37 to s + 52
+     - List write of entries 0 to 15.
+   * - s + 53 to s + 68
+     - List read of entries 0 to 15.
+   * - s + 54 to s + 71
+     - For each entry, read data captured, metric scaled and minimum registers loaded on three successive edges.
+   * - s + 72
+     - Differences.
+   * - s + 73
+     - Scale, saturation and sign, engine result register.
+   * - s + 74 = a + 78
+     - Merge and east-edge output flops, result on llr_out.
 
-The latency contract is stated on dispatch times. With a_k the input cycle of codeword k, its dispatch cycle is
+The latency contract is stated on dispatch times. The buffer read of codeword k is issued two cycles before its
+dispatch d_k. A write always wins its bank, so the read waits one cycle whenever a buffer write to the same bank falls
+in that cycle. The write of codeword m lands at a_m + 1 in bank m mod 2, where a_m is its input beat. d_k is the first
+cycle at or after
 
 .. code-block:: text
 
-   d_k = max(a_k + P, d_(k-1) + 1, d_(k-4) + 32)
+   max(a_k + 4, d_(k-1) + 1, d_(k-4) + 32)
 
-and the dispatch comes one cycle later when a buffer write takes the bank of the read in that cycle. The input keeps
-to the latency contract when d_k - (a_k + P) <= 96 - L_pipe - 1 for every k. The cycle held back in that bound
-covers the bank collision. A
-stream of one codeword every 8 cycles never waits, because d_(k-4) + 32 = a_k + P. Four codewords back to back every
-32 cycles also never wait.
+whose read cycle d_k - 2 has no write to bank k mod 2. The input keeps to the latency contract when
+d_k - (a_k + 4) <= 96 - 78 = 18 for every k. The latency of codeword k is then exactly 78 + d_k - (a_k + 4), and
+outside the contract the same formula gives it. A stream of one codeword every 8 cycles never waits, because
+d_(k-4) + 32 = a_k + 4 and its reads never meet a write to their own bank. Four codewords back to back every 32 cycles
+also never wait.
 
-A limit on the spacing of arrivals alone is not enough. With four codewords arriving every 21 cycles, codeword 4 waits
-11 cycles and codeword 8 waits 22, because the waits add up while the engines need 32 cycles per group of four.
+A limit on the spacing of arrivals alone is not enough. With four codewords back to back every 21 cycles, codeword 4
+waits 11 cycles and codeword 8 waits 23, because the waits add up while the engines need 32 cycles per group of four,
+and codeword 8 also meets a write to its bank.
 
-Outside the latency contract, codewords are still decoded without loss while the buffer has room. Codeword k then
-has a latency of L_pipe + d_k - (a_k + P), plus one cycle for a bank collision. In a back-to-back burst into an idle
-block, codeword k waits 28 x floor(k/4) cycles, so codeword 4 leaves after L_pipe + 28 cycles (113 planned) and the
-last of 512 codewords after L_pipe + 3556 cycles.
+Outside the latency contract, codewords are still decoded without loss while the buffer has room. In a back-to-back
+burst into an idle block, codeword k waits 28 x floor(k/4) cycles, so codeword 4 leaves after 106 cycles and the last
+of 512 codewords after 3,634 cycles.
+
+Table 6 gives the latency measured by the testbench on the RTL.
+
+.. list-table:: Table 6  Measured latency
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - traffic
+     - latency
+   * - workload
+     - 1,024 codewords at one every 8 cycles
+     - 78 cycles for every codeword
+   * - jitter
+     - 600 codewords at random spacing, each moved later where needed to keep to the contract
+     - worst 96 cycles, equal to the formula for every codeword
+   * - burst
+     - 396 codewords in bursts of up to 160 back to back, then a stream within the contract
+     - worst 1,266 cycles, none later than the formula
 
 6 Drop and sector rules
 =======================
@@ -261,9 +326,9 @@ clk domain continually, and a new transfer starts as soon as the last one is ack
 transfer the three registers are copied into a transfer register that is held until the acknowledge returns. A
 register write is in use in the clk domain within 8 ring_clk cycles and 4 clk cycles.
 
-Each codeword samples the clk-domain configuration at its dispatch, and the values travel with it to its combiner. A
-change therefore applies from the next dispatched codeword and never within one. A codeword dispatched at the edge
-where a transfer lands takes the configuration held before that edge. Registers written in separate frames can land
+Each codeword samples the clk-domain configuration at the edge that captures its buffer read data, one cycle before
+its dispatch, and the values travel with it to its combiner. A change therefore applies from the next dispatched
+codeword and never within one. A transfer that lands at the sampling edge of a codeword applies from the next one. Registers written in separate frames can land
 in separate transfers, so a codeword can be dispatched with one of them changed and the other not.
 
 The register fields have these stated outcomes:
@@ -278,10 +343,10 @@ The register fields have these stated outcomes:
 8 Resets
 ========
 
-Each clock domain has its own active-low reset pin. Table 5 gives what each reset does alone. No port accepts a
+Each clock domain has its own active-low reset pin. Table 7 gives what each reset does alone. No port accepts a
 transfer while the logic behind it is in reset.
 
-.. list-table:: Table 5  Each reset alone
+.. list-table:: Table 7  Each reset alone
    :header-rows: 1
    :widths: 15 85
 
@@ -300,31 +365,72 @@ transfer while the logic behind it is in reset.
      - The TAP goes to Test-Logic-Reset, the instruction register to IDCODE and BIST_CTRL to 0. A running BIST
        completes.
 
-When the resets are asserted together, each domain behaves as in Table 5 and the releases may come in any order. The
-first configuration transfer after rst_n starts only once both clk and ring_clk logic are out of reset, and the
-intake opens after it lands.
+When the resets are asserted together, each domain behaves as in Table 7 and the releases may come in any order. The
+intake opens at the first configuration transfer that lands once both clk and ring_clk logic are out of reset.
 
 The rst_n and ring_rst_n pins each drive a reset synchronizer of two flops with asynchronous reset, followed by two
 plain flops without reset. Assertion and release therefore both reach the logic on a clock edge, and the logic flops
 use synchronous reset only. A corrupted ring frame or LLR beat cannot come from a reset that falls between edges. The
 internal reset is asserted 2 edges after the pin falls and released 4 edges after the pin rises. A synchronous-reset
 flop acts on it at the following edge, so the logic is cleared at the 3rd rising edge after the pin falls, and the
-5th rising edge after the pin rises is the first edge at which the logic samples its ports. In silicon each count can
-be one edge longer when the first flop of a synchronizer resolves late. When test_mode is 1 the synchronizer's output
-is the pin.
+5th rising edge after the pin rises is the first edge at which the logic samples its ports. Outputs such as
+llr_out_valid and ring_out_valid are 0 from the 3rd edge. In silicon each count can be one edge longer when the first
+flop of a synchronizer resolves late. When test_mode is 1 the synchronizer's output is the pin.
 
-While a domain is in reset, the sending side of each handshake holds its request toggle and data at their reset
-values, and the receiving side copies the synchronized request into its acknowledge and takes no data. The first
-transfer after a reset is thus a complete new one from the other domain.
+Two free-running toggle handshakes cross between clk and ring_clk, and Table 8 gives how each behaves under a reset
+of one side. In both, the ring side owns the request toggle, and the clk side's request synchronizer and acknowledge
+flop have no reset. The acknowledge copies the synchronized request at every clk edge, in reset too, so a reset of
+clk alone never stops a handshake.
+
+.. list-table:: Table 8  Handshakes under a reset of one side
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - item
+     - configuration transfer, ring_clk to clk
+     - counter snapshot, clk to ring_clk
+   * - request
+     - Ring side. A new request starts when the synchronized acknowledge equals the request, and the transfer
+       register is loaded with the three ring registers at the same edge.
+     - Ring side. A new request starts when the synchronized acknowledge equals the request, and the snapshot is
+       loaded from the clk side's copy at the same edge.
+   * - flops without reset
+     - Request synchronizer and acknowledge on the clk side, acknowledge synchronizer on the ring side.
+     - Request synchronizer, acknowledge and the 128-bit copy on the clk side, acknowledge synchronizer on the ring
+       side.
+   * - data stable when sampled
+     - The clk side takes the transfer register at the edge where it sees the new request, at least two clk edges
+       after the register was loaded. The register changes again only after that acknowledge has crossed back.
+     - The clk side copies the counters at the edge where it sees the new request and changes the copy only on the
+       next request. The ring side takes the copy at least two ring_clk edges after it was made, at the edge that
+       sends that next request.
+   * - ring_rst_n alone
+     - Request 0 and transfer register at the defaults. The clk side has taken any earlier request within four clk
+       cycles, less than one ring_clk period, so no sample is in progress when the register changes. The first
+       transfer after the reset delivers the ring registers.
+     - Request 0, and the snapshot and HI holding registers 0. The first request after the reset takes no copy,
+       because the clk side's copy can be from before the reset. A counter read sampled at the 5th to 8th ring_clk
+       edge after ring_rst_n rises returns 0, and reads from the 9th edge return a snapshot.
+   * - rst_n alone
+     - The clk copy goes to the defaults and the intake closes. A request that arrives while the clk logic is in
+       reset is acknowledged and its data is not taken. The first request seen at or after the 5th clk edge after
+       rst_n rises loads the ring registers and opens the intake.
+     - The handshake runs on. The counters go to 0, and the snapshots show them once a copy made after the reset
+       has crossed.
+
+The configuration request synchronizer keeps the ring side's state through rst_n, so the first transfer after rst_n
+can land at the 5th clk edge after rst_n rises. A codeword sampled at that edge is accepted only when it carries
+llr_in_sof and that transfer has landed, and it is dropped and counted otherwise. Which of the two happens depends on
+the phase of the handshake, and the sector rule holds either way.
 
 Every TAP flop has an asynchronous reset driven directly by trst_n, with no release synchronizer, so the controller
 acts on the first rising edge of tck after trst_n rises. trst_n is released while tck is stopped or low, at least
-10 ns before the next rising edge of tck.
+10 ns before the next rising edge of tck. The two tck-side synchronizers of BIST busy and done have no reset.
 
-The minimum reset lengths are 8 clk cycles for rst_n, 8 ring_clk cycles for ring_rst_n and 10 ns for trst_n. Table 6
+The minimum reset lengths are 8 clk cycles for rst_n, 8 ring_clk cycles for ring_rst_n and 10 ns for trst_n. Table 9
 derives them by counting, in series, the edges needed while the pin is low, which is conservative.
 
-.. list-table:: Table 6  Minimum reset lengths
+.. list-table:: Table 9  Minimum reset lengths
    :header-rows: 1
    :widths: 16 64 20
 
@@ -333,19 +439,18 @@ derives them by counting, in series, the edges needed while the pin is low, whic
      - length
    * - rst_n
      - 3 edges for the assertion to reach the logic, 2 through the plain flops and 1 for a first flop that resolves
-       late. 1 edge for the clock gates of registers that are reset, whose enables are forced on in reset, to latch
-       open. 1 edge for the synchronous clear of every
-       logic flop, including the pipeline valid bits, the handshake receivers and the BIST start detector. 1 edge for
-       a buffer or list read issued before the clear to return, with every macro enable then low. 2 edges to refill
-       the clk-side synchronizers of every crossing from their source domains, so that no acknowledge or start
-       detector sees a power-up value when the reset ends.
+       late. 1 edge for the synchronous clear of every logic flop, including the pipeline valid bits, the buffer
+       pointers and the BIST start detector. 1 edge for a buffer or list read issued before the clear to return,
+       with every macro enable then low. 2 edges to refill the clk-side synchronizers of the configuration request,
+       the snapshot request and the BIST start from their source domains, so that no acknowledge or start detector
+       acts on a power-up value when the reset ends. These 7 edges are rounded up to 8.
      - 8 clk cycles
    * - ring_rst_n
      - 3 edges for the assertion to reach the logic, 2 through the plain flops and 1 for a first flop that resolves
-       late. 1 edge for the synchronous clear of the registers, the ring output flops, the snapshot and the HI
-       holding registers. 2 edges to refill the ring-side synchronizers of the configuration acknowledge and the
-       snapshot request, so that the acknowledge copied in reset is a real one. These 6 edges are rounded up to 8,
-       which leaves 2 edges of margin.
+       late. 1 edge for the synchronous clear of the registers, the ring output flops, both request toggles, the
+       transfer register, the snapshot and the HI holding registers. 2 edges to refill the ring-side synchronizers
+       of the two acknowledges, so that both handshakes are at request = acknowledge = 0 when the reset ends. These
+       6 edges are rounded up to 8, which leaves 2 edges of margin.
      - 8 ring_clk cycles
    * - trst_n
      - The asynchronous reset of the TAP flops needs no tck edge. 10 ns covers the insertion delay of the trst_n net
@@ -357,9 +462,9 @@ derives them by counting, in series, the edges needed while the pin is low, whic
 9 Clocking and crossings
 ========================
 
-The three clocks in Table 7 are asynchronous to each other. No clock is divided inside the block.
+The three clocks in Table 10 are asynchronous to each other. No clock is divided inside the block.
 
-.. list-table:: Table 7  Clocks
+.. list-table:: Table 10  Clocks
    :header-rows: 1
    :widths: 15 20 20 45
 
@@ -382,12 +487,12 @@ The three clocks in Table 7 are asynchronous to each other. No clock is divided 
 
 Clock gates are instances of one wrapper around ICGx1_ASAP7_75t_R, with scan_en on its test enable. The sorter
 entries and the combiner accumulators are gated by their enables. The clock tree holds the capture flops at the west
-edge and the output flops at the east edge, some 120 um apart, within 30 ps of the mean arrival of the port registers.
+edge and the output flops at the east edge, some 130 um apart, within 30 ps of the mean arrival of the port registers.
 
-Table 8 lists the crossings. Each has a synchronizer wrapper (sync_2ff, two plain flops without reset) and a bounded
+Table 11 lists the crossings. Each has a synchronizer wrapper (sync_2ff, two plain flops without reset) and a bounded
 delay. Every data path between the asynchronous clocks is held to a maximum delay of 943 ps.
 
-.. list-table:: Table 8  Crossings
+.. list-table:: Table 11  Crossings
    :header-rows: 1
    :widths: 12 12 28 48
 
@@ -408,11 +513,13 @@ delay. Every data path between the asynchronous clocks is held to a maximum dela
    * - tck
      - clk
      - BIST start, macro mask
-     - Start level synchronized. The mask is held in BIST_CTRL and copied into clk when a run starts.
+     - Start level synchronized. The mask is held in BIST_CTRL and copied into clk when a run starts, so it must
+       not change while start is 1.
    * - clk
      - tck
      - BIST busy, done, fail mask
-     - Busy and done synchronized. The fail mask is held stable while done is 1.
+     - Busy and done synchronized. The fail mask is held stable while done is 1 and reads 0 unless the
+       synchronized done is 1.
    * - pins
      - clk, ring_clk
      - rst_n, ring_rst_n
@@ -421,15 +528,15 @@ delay. Every data path between the asynchronous clocks is held to a maximum dela
    * - pin
      - tck
      - trst_n
-     - Asynchronous reset of every TAP flop, direct from the pin.
+     - Asynchronous reset of every TAP flop except the busy and done synchronizers, direct from the pin.
 
 10 Modes
 ========
 
-The block is closed in the four modes of Table 9. In shift the tester drives clk and ring_clk with one waveform, so the
+The block is closed in the four modes of Table 12. In shift the tester drives clk and ring_clk with one waveform, so the
 chain hops between them are timed.
 
-.. list-table:: Table 9  Modes
+.. list-table:: Table 12  Modes
    :header-rows: 1
    :widths: 14 14 22 14 36
 
@@ -472,26 +579,40 @@ synchronizer. scan_en opens every clock gate. The tck flops, those of the TAP an
 are not scanned, because they belong to the test access controller, and the TAP is tested by its own IEEE 1149.1
 sequences.
 
-BIST runs March C- on the masked macros in parallel at clk, from one sequencer in the south strip. The elements are
-up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0) over addresses 0 to 255, with data all zeros or all
-ones. That is 10 operations a word, or 2,560 cycles for the 256 words. A collar beside each macro registers the
-sequencer's address and data, muxes them onto the macro when bist_sel is 1, and compares the read data one cycle after
-each checked read into a sticky fail bit that is cleared at the start. No BIST path crosses the die in one cycle.
+BIST runs March C- at clk, from one sequencer in the south strip. The elements are up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0) and up(r0) over addresses 0 to 255, with data all zeros or all ones. That is 10 operations a
+word, or 2,560 cycles for the 256 words. A collar beside each macro registers the sequencer's address, data and chip
+enable, muxes them onto the macro when bist_sel is 1, and compares the read data in 16-bit groups into a sticky fail
+bit that is cleared at the start. A read reaches the fail bit four cycles after the sequencer issues it, and no BIST
+path crosses the die in one cycle.
+
+Each buffer bank has its own BIST chip enable, but the two list banks of an engine share one. Both list banks of
+engine e are therefore exercised when either mask bit 2 + 2e or 3 + 2e is set. The fail bits are reported for the
+masked macros only, so an unmasked macro always reports 0.
 
 The start bit of BIST_CTRL is sent to clk as a level through a two-flop synchronizer. The clk side is armed once it
 has seen the level at 0 since its own reset or since the last start, and a start fires when the level is 1, the
-detector is armed and BIST is idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. A
-start first closes the intake and waits until the buffer is empty and every engine and the output are idle. This
+detector is armed and BIST is idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. The
+mask is not synchronized. It is sampled at the clk edge at which the start fires, which can be at the end of a run in
+progress, so it must not be rewritten while start is 1. A write that sets start from 0 to 1 may set the mask in the
+same update, because the start reaches clk through two synchronizer flops after the mask has settled.
+
+A start closes the intake and waits until the buffer is empty and dispatch, every engine and llr_out are idle. This
 drain takes no time in an idle block and up to 4,096 + L_pipe cycles with a full buffer. The March then takes 2,560
-cycles plus the few cycles of the collar pipeline, about 2.4 us at 943 ps. When it ends, the buffer and engines
-restart empty with k = 0, and the intake reopens, in drop-until-sof state if anything was dropped. The start, mask
-and status bits are specified in the Mildura-LDEC interface, section 4.
+cycles plus a few cycles of drain check, flush and finish, about 2.4 us at 943 ps. At the end the buffer pointers and the dispatch
+order restart, so the next accepted codeword is k = 0 and goes to engine 0. The engines keep their dispatch counts.
+The intake reopens, in drop-until-sof state if anything was dropped. A start that fires while a run is in progress
+cannot occur, because the detector fires only when BIST is idle. When start goes to 0 and back to 1 during a run, one
+new run starts when the current one ends, with the mask held at that moment. When start stays at 1, nothing more
+happens. The start, mask and status bits are specified in the Mildura-LDEC interface, section 4.
 
 12 Floorplan
 ============
 
 The die is 1.6 times taller than it is wide, so the four engines lie as bands across the west-to-east flow. The
-planned outline is 120 x 193 um. It is fixed at RTL freeze from the trial synthesis. LLR inputs are on the west
+outline comes from the first synthesis and floorplan of the flow (flow/synth.tcl and flow/floorplan.tcl) at 53%
+utilization. The die is 137.160 x 219.456 um (30,101 um2) and the core 132.840 x 214.920 um (28,550 um2), 2.16 um
+inside each die edge. The outline is fixed at RTL freeze. LLR inputs are on the west
 edge, LLR outputs on the east edge, and the ring, TAP, scan, clock and reset pins on the south edge, with clk at its
 middle. Pins are placed in bit order along each edge.
 
@@ -501,7 +622,7 @@ From west to east the die holds these units:
 2. The two 256x128 banks stacked north and south, mirrored about the y axis (MY) so that their pins, which the LEF
    puts on the left edge in M4, face east. The capture-flop outputs cross the banks on M6.
 3. The dispatch channel, with buffer control, the write and read registers, and dispatch.
-4. Four engine bands of about 44 um, one per engine, each a west-to-east pipeline of LRP finder, candidate generator,
+4. Four engine bands, one per engine, each a west-to-east pipeline of LRP finder, candidate generator,
    checker and sorter, then its two 256x34 banks side by side, mirrored (MY) with their pins facing the combiner, then
    the combiner.
 5. The output column at the east edge, with the merge and the 147 output flops.
@@ -520,34 +641,35 @@ Together the two grids use sites of one 24 um lattice, which is placed by this r
 dimension D:
 
 * The number of sites is n = floor((D - 16) / 24) + 1, the most that hold a whole 16 um pad.
-* The first site is at (D - 24 (n - 1)) / 2, so the sites are centred and every pad lies at least 8 um inside the
-  die.
+* The first site is at (D - 24 (n - 1)) / 2, so the sites are centred and every pad centre lies at least 8 um
+  inside the die edge, which keeps the whole pad on the die.
 * VDD takes the sites with an even index in both axes and VSS those with an odd index in both axes, counted from the
   south-west.
 
-For the planned die, x has n = 5 sites from x = 12 um and y has n = 8 sites from y = 12.5 um. Table 10 gives the
-resulting pads and the distance from each die corner to the nearest pad of each rail. Placing the grids from the die
-origin instead leaves the pads of the first column and row hanging off the die.
+For the 137.160 x 219.456 um die, x has n = 6 sites from x = 8.58 um and y has n = 9 sites from y = 13.728 um.
+Table 13 gives the resulting pads and the distance from each die corner to the nearest pad of each rail. The pad
+columns are symmetric about the middle of the die in y, so the north and south corners of each side are alike.
+Placing the grids from the die origin instead leaves the pads of the first column and row hanging off the die.
 
-.. list-table:: Table 10  Bumps on the planned 120 x 193 um die
+.. list-table:: Table 13  Bumps on the 137.160 x 219.456 um die
    :header-rows: 1
-   :widths: 10 22 28 10 30
+   :widths: 10 22 30 8 30
 
    * - rail
      - x (um)
      - y (um)
      - pads
-     - distance from the south and north corners to the nearest pad
+     - distance from the west and east corners to the nearest pad
    * - VDD
-     - 12, 60, 108
-     - 12.5, 60.5, 108.5, 156.5
-     - 12
-     - 17.3 um south, 38.4 um north
+     - 8.58, 56.58, 104.58
+     - 13.728, 61.728, 109.728, 157.728, 205.728
+     - 15
+     - 16.2 um west, 35.4 um east
    * - VSS
-     - 36, 84
-     - 36.5, 84.5, 132.5, 180.5
-     - 8
-     - 51.3 um south, 38.1 um north
+     - 32.58, 80.58, 128.58
+     - 37.728, 85.728, 133.728, 181.728
+     - 12
+     - 49.8 um west, 38.7 um east
 
 Each bump feeds the M9 straps beneath it. M9 runs north to south, so at least one M9 strap of each rail lies under each
 of its bump columns.
@@ -555,10 +677,10 @@ of its bump columns.
 13 Budgets
 ==========
 
-Table 11 gives the timing budget. Setup is checked at SS, 0.63 V and 100 C, and hold at SS and at FF, with 5% OCV in
+Table 14 gives the timing budget. Setup is checked at SS, 0.63 V and 100 C, and hold at SS and at FF, with 5% OCV in
 every case.
 
-.. list-table:: Table 11  Timing budget
+.. list-table:: Table 14  Timing budget
    :header-rows: 1
    :widths: 40 20 40
 
@@ -587,31 +709,32 @@ every case.
      - 1 cycle
      - 16 metric compares, a position select and a shift mux
 
-Table 12 gives the size and area estimates. ENGINES = 4 is the only value in the accepted range that gives 10 macros
-and the required throughput, so a trial synthesis far from 50,000 cells corrects the estimate and not the engine
-count.
+Table 15 gives the size and area from the first synthesis and floorplan of the flow at ENGINES = 4. The earlier
+estimate of about 50,000 cells is corrected to about 61,000. ENGINES = 4 is the only value in the accepted range that
+gives 10 macros and the required throughput, so the synthesis corrects the estimate and not the engine count.
 
-.. list-table:: Table 12  Size and area
+.. list-table:: Table 15  Size and area
    :header-rows: 1
    :widths: 45 55
 
    * - item
-     - estimate
+     - first synthesis and floorplan
    * - cells
-     - about 50,000, of which some 10,000 are scan flops and 40,000 logic cells, three quarters of them in the
-       engines
+     - 60,961, of which 11,763 are flops that become scan flops
    * - standard-cell area
-     - about 6,500 um2
+     - 9,196 um2, with the scan flops
    * - macro area
-     - 5,810 um2 (2 x 16.72 x 84 and 8 x 8.93 x 42)
+     - 5,809 um2 (2 x 16.72 x 84 and 8 x 8.93 x 42)
    * - core at 53% utilization
-     - about 23,000 um2, roughly 120 x 193 um at 1.6:1
+     - 132.840 x 214.920 um, 28,550 um2
+   * - die
+     - 137.160 x 219.456 um, 30,101 um2, ratio 1.6
    * - cell threshold voltage
      - SLVT at most 35% of cells, LVT free
 
 Sustained decode power is the power of the testbench workload at full rate, with 1.5 mW added for each 256x34 and
 3 mW for each 256x128 macro. The macros thus add 18 mW. The static IR drop must stay within 3% per rail at 1.25 times
 that power. Static drop is linear in current, so this is 2.4% at the workload's own power, the figure held at the
-typical corner. The macros alone give about 1 W/mm2 over the die at 1.25 times, and the clock pins of 10,000 scan
-flops take some 10 mW, so the drop is estimated at the first placed run before the M8 and M9 straps are sized. The
+typical corner. The macros alone give about 0.75 W/mm2 over the die at 1.25 times, and the clock pins of some
+11,800 scan flops take about 12 mW, so the drop is estimated at the first placed run before the M8 and M9 straps are sized. The
 power and IR figures rest on the abstract SRAM models and are estimates.
