@@ -84,7 +84,7 @@
       "+test=ring",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +bist_fault=u_buffer.u_bank1"
+      "+test=bist_fault +bist_fault=u_buffer,u_list_store"
     ]
   },
   "spec": "doc/specification.rst",

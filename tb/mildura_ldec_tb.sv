@@ -49,6 +49,9 @@ module mildura_ldec_tb;
   localparam logic [3:0] IR_CAPTURE     = 4'b0001;
   localparam logic [9:0] ALL_MACROS     = 10'h3FF;
 
+  // Memory models with data bit 0 stuck at 1 in the fault run: both buffer banks and every list bank
+  localparam string      FAULT_LIST     = "u_buffer,u_list_store";
+
   localparam int TAP_RESET      = 0;
   localparam int TAP_IDLE       = 1;
   localparam int TAP_SELECT_DR  = 2;
@@ -585,6 +588,7 @@ module mildura_ldec_tb;
   real    drop_until [$];
   real    event_log [4][$];
   longint output_cycle_of [int];
+  longint input_cycle_of  [int];
   int     latency_of      [int];
 
   longint bench_accepted     = 0;
@@ -826,6 +830,7 @@ module mildura_ldec_tb;
     config_uses[reference_of(settings[found_setting].value)]++;
     latency = int'(clk_cycle - entry.cycle);
     output_cycle_of[entry.serial] = clk_cycle;
+    input_cycle_of[entry.serial]  = entry.cycle;
     latency_of[entry.serial]      = latency;
     if (latency > latency_max) begin
       latency_max = latency;
@@ -1060,6 +1065,7 @@ module mildura_ldec_tb;
   bit          ring_expect_zero    = 1'b0;
   bit          low_read_since_reset [4];
   int          ring_flood          = 0;
+  int          ring_edge_after     = 0;
   int          ring_frames_checked = 0;
 
   function automatic logic [31:0] frame_of(bit write, logic [6:0] node, logic [7:0] address, logic [15:0] data);
@@ -1115,9 +1121,12 @@ module mildura_ldec_tb;
       ADDR_LLR_SCALE: ring_captured_data = {12'b0, ring_config.scale};
       ADDR_LLR_SAT:   ring_captured_data = {11'b0, ring_config.saturation};
       ADDR_LIST_SIZE: ring_captured_data = {11'b0, ring_config.list_size};
+      // Until the first snapshot lands the snapshot is 0, and so is the high half that a read holds
       8'h10, 8'h12, 8'h14, 8'h16: begin
-        ring_captured_known           = 1'b0;
-        low_read_since_reset[counter] = 1'b1;
+        ring_captured_known = ring_edge_after > 0 && ring_edge_after <= 8;
+        if (!ring_captured_known) begin
+          low_read_since_reset[counter] = 1'b1;
+        end
       end
       8'h11, 8'h13, 8'h15, 8'h17: begin
         ring_captured_known = !low_read_since_reset[counter];
@@ -1131,6 +1140,7 @@ module mildura_ldec_tb;
     if (ring_rst_n !== 1'b1) begin
       ring_low_edges++;
       ring_high_edges = 0;
+      ring_edge_after = 0;
       if (ring_low_edges == 1) begin
         ring_fall_time = $realtime - RING_PERIOD;
       end
@@ -1145,10 +1155,14 @@ module mildura_ldec_tb;
       end
     end else begin
       ring_low_edges = 0;
+      if (ring_edge_after > 0) begin
+        ring_edge_after++;
+      end
       if (ring_reset_active) begin
         ring_high_edges++;
         if (ring_high_edges == 5) begin
           ring_reset_active = 1'b0;
+          ring_edge_after   = 5;
           ring_reset_released();
         end
       end
@@ -1220,14 +1234,23 @@ module mildura_ldec_tb;
   endfunction
 
   // Frames on every cycle of a ring reset, with a write to LIST_SIZE on the last
-  // edge in reset and a read of LLR_SCALE on the first edge after it
+  // edge in reset, a read of LLR_SCALE on the first edge after it and reads of
+  // CW_OUT_LO, CW_IN_LO and CW_DROP_LO on the next three, which must return 0
   always @(negedge ring_clk) begin : ring_driver
     if (ring_judging) begin
       ring_check_output();
     end
-    if (ring_flood == 2) begin
+    if (ring_flood == 5) begin
       ring_idle();
       ring_flood = 0;
+    end else if (ring_flood >= 2) begin
+      ring_in_valid = 1'b1;
+      case (ring_flood)
+        2:       ring_in_data = frame_of(1'b0, NODE_ID, ADDR_CW_OUT, random_word());
+        3:       ring_in_data = frame_of(1'b0, NODE_ID, ADDR_CW_IN, random_word());
+        default: ring_in_data = frame_of(1'b0, NODE_ID, ADDR_CW_DROP, random_word());
+      endcase
+      ring_flood++;
     end else if (ring_flood == 1) begin
       ring_in_valid = 1'b1;
       if (ring_reset_active && ring_rst_n === 1'b1 && ring_high_edges == 3) begin
@@ -2049,6 +2072,66 @@ module mildura_ldec_tb;
     $display("%s: TAP reset with traffic running, first tck edge accepted, BIST_CTRL 0, IDCODE", label);
   endtask
 
+  // rst_n with a codeword on every edge from its release on. The codewords
+  // accepted after the reset go to engines that have just left it, and each
+  // one's latency must follow the dispatch recurrence exactly.
+  task automatic reset_clk_back_to_back(int pulses);
+    int earliest;
+    int latest;
+    earliest = 1 << 30;
+    latest   = -1;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      string  label;
+      int     base;
+      int     k;
+      int     offset;
+      longint release_cycle;
+      label = $sformatf("rst_n with back-to-back codewords, pulse %0d", pulse);
+      wait_clk(random_range(0, 40));
+      base = serial_next;
+      set_traffic(1, 1, 1, 4, POOL_DECODED, 0);
+      traffic_flood = 1'b1;
+      traffic_on    = 1'b1;
+      pulse_rst_n(8);
+      wait (!clk_reset_active);
+      release_cycle = clk_cycle;
+      wait_clk(40);
+      traffic_on    = 1'b0;
+      traffic_flood = 1'b0;
+      drain(2000);
+      settle();
+
+      schedule_arrival.delete();
+      schedule_dispatch.delete();
+      schedule_bound.delete();
+      for (int serial = base; serial < serial_next; serial++) begin
+        if (latency_of.exists(serial)) begin
+          schedule_arrival.push_back(input_cycle_of[serial]);
+        end
+      end
+      check(schedule_arrival.size() >= 4, $sformatf("%s: only %0d codewords decoded", label, schedule_arrival.size()));
+      if (schedule_arrival.size() == 0) begin
+        continue;
+      end
+      schedule_compute(0, schedule_arrival.size() - 1);
+      k = 0;
+      for (int serial = base; serial < serial_next; serial++) begin
+        if (latency_of.exists(serial)) begin
+          check(latency_of[serial] == PIPELINE_LATENCY + schedule_wait(k),
+                $sformatf("%s: codeword %0d after the reset took %0d cycles, the dispatch recurrence gives %0d", label, k,
+                          latency_of[serial], PIPELINE_LATENCY + schedule_wait(k)));
+          k++;
+        end
+      end
+      offset   = int'(schedule_arrival[0] - release_cycle);
+      earliest = offset < earliest ? offset : earliest;
+      latest   = offset > latest ? offset : latest;
+    end
+    check_counters_exact("rst_n with back-to-back codewords");
+    $display("rst_n back to back: %0d resets, first codeword accepted %0d to %0d cycles after the first edge out of reset, latencies as the recurrence gives",
+             pulses, earliest, latest);
+  endtask
+
   task automatic test_reset_alone();
     startup();
     set_traffic(8, 8, 16, 16, POOL_DECODED, LATENCY_LIMIT);
@@ -2083,6 +2166,8 @@ module mildura_ldec_tb;
     drain(2000);
     settle();
     check_counters_exact("rst_n sweep of 43 releases");
+    reset_clk_back_to_back(24);
+    set_traffic(8, 8, 16, 16, POOL_DECODED, LATENCY_LIMIT);
     traffic_on = 1'b1;
 
     // ring_rst_n after an even and an odd number of writes
@@ -2520,11 +2605,14 @@ module mildura_ldec_tb;
     if (!$value$plusargs("bist_fault=%s", fault)) begin
       fault = "";
     end
-    check(fault == "u_buffer.u_bank1", $sformatf("bist_fault: run with +bist_fault=u_buffer.u_bank1, not '%s'", fault));
+    check(fault == FAULT_LIST, $sformatf("bist_fault: run with +bist_fault=%s, not '%s'", FAULT_LIST, fault));
     startup();
-    bist_run(ALL_MACROS, 10'b0000000010, "bist_fault all macros", status);
-    bist_run(ALL_MACROS & ~10'b0000000010, 10'b0, "bist_fault without macro 1", status);
-    bist_run(10'b0000000010, 10'b0000000010, "bist_fault macro 1 alone", status);
+
+    // Every macro holds a fault, so exactly the tested macros must fail
+    bist_run(ALL_MACROS, ALL_MACROS, "bist_fault all macros", status);
+    bist_run(10'h155, 10'h155, "bist_fault even macros", status);
+    bist_run(10'h2AA, 10'h2AA, "bist_fault odd macros", status);
+    bist_run(10'h002, 10'h002, "bist_fault macro 1 alone", status);
     quiet_tail();
   endtask
 

@@ -24,18 +24,31 @@ module fakeram_256x128 (
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
   reg            stuck_bit0;
+  string         fault_list;
   string         fault_name;
   string         instance_name;
+  integer        first;
   integer        i;
+  integer        j;
 
-  // Fault injection: +bist_fault=<text> makes bit 0 stick at 1 in every instance whose path contains <text>
+  // Fault injection: +bist_fault=<text>[,<text>...] makes bit 0 stick at 1 in every instance whose path
+  // contains one of the texts
   initial begin
     stuck_bit0    = 1'b0;
     instance_name = $sformatf("%m");
-    if ($value$plusargs("bist_fault=%s", fault_name)) begin
-      for (i = 0; i + fault_name.len() <= instance_name.len(); i = i + 1) begin
-        if (instance_name.substr(i, i + fault_name.len() - 1) == fault_name) begin
-          stuck_bit0 = 1'b1;
+    if ($value$plusargs("bist_fault=%s", fault_list)) begin
+      first = 0;
+      for (i = 0; i <= fault_list.len(); i = i + 1) begin
+        if (i == fault_list.len() || fault_list[i] == ",") begin
+          if (i > first) begin
+            fault_name = fault_list.substr(first, i - 1);
+            for (j = 0; j + fault_name.len() <= instance_name.len(); j = j + 1) begin
+              if (instance_name.substr(j, j + fault_name.len() - 1) == fault_name) begin
+                stuck_bit0 = 1'b1;
+              end
+            end
+          end
+          first = i + 1;
         end
       end
       if (stuck_bit0) begin
