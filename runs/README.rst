@@ -1,0 +1,49 @@
+=====================
+Mildura-LDEC run log
+=====================
+
+Each row is one run of the flow that decided something. Setup and hold are the worst slack in func at the slow
+corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks unless the stage says otherwise. Area is the
+standard-cell area reported by the placer, without macros. A record of each run is in the file named in the first
+column.
+
+.. list-table:: Table 1  Runs
+   :header-rows: 1
+   :widths: 22 10 14 9 9 9 9 7 11
+
+   * - record
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01-trial-synthesis.rst
+     - 8f52246
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,196 (synthesis)
+   * - 02-first-placement.rst
+     - 8f52246
+     - placement
+     - -3,615.6 (capture)
+     - -1,856,039 (capture)
+     - -4.9
+     - n/a
+     - n/a
+     - 13,919
+   * - 03-placement-closure.rst
+     - 86f059d
+     - placement
+     - -14.1
+     - -237.0
+     - -4.9
+     - n/a
+     - n/a
+     - 14,090
