@@ -193,7 +193,7 @@ the LDPC decoder's input path. Every input is timed as driven by a BUFx2_ASAP7_7
 ===================
 
 Each rail is fed from 16 um bumps on a 48 um grid, with the VSS grid offset by 24 um in x and y. The bump positions
-for the 137.160 x 219.456 um die are given in the Mildura-LDEC specification, Table 13, and are fixed with the
+for the 131.220 x 209.952 um die are given in the Mildura-LDEC specification, Table 13, and are fixed with the
 outline at RTL freeze. The block must be placed in the chip so that these sites lie on the chip's bump grid.
 
 The block's static IR drop limit is 3% per rail at 1.25 times sustained decode power, which is 2.4% at the

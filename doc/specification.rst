@@ -9,7 +9,7 @@ Mildura-LDEC is a soft-output list decoder for the 24-bit MTR code of a two-read
 one codeword of 24 five-bit LLRs per input beat from the two-dimensional detector, decodes it by a 32-pattern list
 search in one of four engines, and returns 24 six-bit extrinsic LLRs per output beat to the LDPC decoder, in input
 order. Configuration and status are reached over a register ring, and memory BIST is started and read through an
-IEEE 1149.1 TAP. The block is flat, has one level, and is built in ASAP7 at 1.06 GHz with about 61,000 cells and 10
+IEEE 1149.1 TAP. The block is flat, has one level, and is built in ASAP7 at 1.06 GHz with about 50,000 cells and 10
 SRAM macros.
 
 The names in Table 1 are used in every file of the project and in the sign-off limits.
@@ -611,8 +611,8 @@ happens. The start, mask and status bits are specified in the Mildura-LDEC inter
 
 The die is 1.6 times taller than it is wide, so the four engines lie as bands across the west-to-east flow. The
 outline comes from the first synthesis and floorplan of the flow (flow/synth.tcl and flow/floorplan.tcl) at 53%
-utilization. The die is 137.160 x 219.456 um (30,101 um2) and the core 132.840 x 214.920 um (28,550 um2), 2.16 um
-inside each die edge. The outline is fixed at RTL freeze. LLR inputs are on the west
+utilization. The die is 131.220 x 209.952 um (27,550 um2) and the core 126.900 x 205.470 um (26,074 um2), 2.16 um
+inside each die edge at the west, east and south. The outline is fixed at RTL freeze. LLR inputs are on the west
 edge, LLR outputs on the east edge, and the ring, TAP, scan, clock and reset pins on the south edge, with clk at its
 middle. Pins are placed in bit order along each edge.
 
@@ -623,8 +623,8 @@ From west to east the die holds these units:
    puts on the left edge in M4, face east. The capture-flop outputs cross the banks on M6.
 3. The dispatch channel, with buffer control, the write and read registers, and dispatch.
 4. Four engine bands, one per engine, each a west-to-east pipeline of LRP finder, candidate generator,
-   checker and sorter, then its two 256x34 banks side by side, mirrored (MY) with their pins facing the combiner, then
-   the combiner.
+   checker and sorter, then its two 256x34 banks with the combiner between them. List bank 0 is mirrored (MY) and
+   list bank 1 is not (R0), so both pin edges face the combiner.
 5. The output column at the east edge, with the merge and the 147 output flops.
 
 A south strip holds the ring node, the TAP, the BIST sequencer and the reset synchronizers beside their pins. Every
@@ -646,12 +646,12 @@ dimension D:
 * VDD takes the sites with an even index in both axes and VSS those with an odd index in both axes, counted from the
   south-west.
 
-For the 137.160 x 219.456 um die, x has n = 6 sites from x = 8.58 um and y has n = 9 sites from y = 13.728 um.
-Table 13 gives the resulting pads and the distance from each die corner to the nearest pad of each rail. The pad
-columns are symmetric about the middle of the die in y, so the north and south corners of each side are alike.
+For the 131.220 x 209.952 um die, x has n = 5 sites from x = 17.61 um and y has n = 9 sites from y = 8.976 um.
+Table 13 gives the resulting pads and the distance from each die corner to the nearest pad of each rail. Both grids
+are symmetric about the middle of the die in x and in y, so all four corners are alike.
 Placing the grids from the die origin instead leaves the pads of the first column and row hanging off the die.
 
-.. list-table:: Table 13  Bumps on the 137.160 x 219.456 um die
+.. list-table:: Table 13  Bumps on the 131.220 x 209.952 um die
    :header-rows: 1
    :widths: 10 22 30 8 30
 
@@ -659,17 +659,17 @@ Placing the grids from the die origin instead leaves the pads of the first colum
      - x (um)
      - y (um)
      - pads
-     - distance from the west and east corners to the nearest pad
+     - distance from each corner to the nearest pad
    * - VDD
-     - 8.58, 56.58, 104.58
-     - 13.728, 61.728, 109.728, 157.728, 205.728
+     - 17.61, 65.61, 113.61
+     - 8.976, 56.976, 104.976, 152.976, 200.976
      - 15
-     - 16.2 um west, 35.4 um east
+     - 19.8 um
    * - VSS
-     - 32.58, 80.58, 128.58
-     - 37.728, 85.728, 133.728, 181.728
-     - 12
-     - 49.8 um west, 38.7 um east
+     - 41.61, 89.61
+     - 32.976, 80.976, 128.976, 176.976
+     - 8
+     - 53.1 um
 
 Each bump feeds the M9 straps beneath it. M9 runs north to south, so at least one M9 strap of each rail lies under each
 of its bump columns.
@@ -710,7 +710,7 @@ every case.
      - 16 metric compares, a position select and a shift mux
 
 Table 15 gives the size and area from the first synthesis and floorplan of the flow at ENGINES = 4. The earlier
-estimate of about 50,000 cells is corrected to about 61,000. ENGINES = 4 is the only value in the accepted range that
+estimate of about 50,000 cells holds. ENGINES = 4 is the only value in the accepted range that
 gives 10 macros and the required throughput, so the synthesis corrects the estimate and not the engine count.
 
 .. list-table:: Table 15  Size and area
@@ -720,15 +720,16 @@ gives 10 macros and the required throughput, so the synthesis corrects the estim
    * - item
      - first synthesis and floorplan
    * - cells
-     - 60,961, of which 11,763 are flops that become scan flops
+     - 49,308, of which 11,499 are flops that become scan flops and 72 flops with asynchronous reset; one
+       engine alone gives 11,635
    * - standard-cell area
-     - 9,196 um2, with the scan flops
+     - 7,831 um2 before the scan flops
    * - macro area
      - 5,809 um2 (2 x 16.72 x 84 and 8 x 8.93 x 42)
    * - core at 53% utilization
-     - 132.840 x 214.920 um, 28,550 um2
+     - 126.900 x 205.470 um, 26,074 um2
    * - die
-     - 137.160 x 219.456 um, 30,101 um2, ratio 1.6
+     - 131.220 x 209.952 um, 27,550 um2, ratio 1.6
    * - cell threshold voltage
      - SLVT at most 35% of cells, LVT free
 
