@@ -13,6 +13,7 @@ export TMPDIR ?= /tmp
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include tests/netlist/netlist.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
