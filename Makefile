@@ -14,6 +14,8 @@ export TMPDIR ?= /tmp
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/netlist/netlist.mk
+-include tests/reset_x/reset_x.mk
+-include tests/targets/targets.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
