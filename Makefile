@@ -49,3 +49,21 @@ bench:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# ----------------------------------------------------------------------------
+# Full sign-off: the flow to GDS, the signoff command, then the own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff own-checks
+own-checks:
+	status=0; \
+	for check in scan-shift bist-netlist reset-x targets; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: backend
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mildura_ldec || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

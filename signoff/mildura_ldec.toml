@@ -6,9 +6,13 @@ include  = "signoff/mildura_ldec.limits.toml"
 design   = "design.json"
 patience = 4
 
+# stage = "cts" or "route" judges an earlier database while the flow runs
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "build/flow/$stage.odb"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -55,3 +59,85 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from clk to ring_clk flops"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.request", "u_config.acknowledge", "u_snapshot.request", "u_snapshot.acknowledge",
+          "u_bist.busy", "u_bist.done"]
+reason = "toggle requests and acknowledges of the two free-running handshakes, and BIST busy and done, through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_control"]
+to     = ["u_bist.u_start_sync.sync_stage1"]
+reason = "the BIST start level from BIST_CTRL, through sync_2ff into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.held"]
+to     = ["u_config.config_scale", "u_config.config_sat", "u_config.config_list_size"]
+reason = "configuration words held in ring_clk and taken in clk only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot.held"]
+to     = ["u_snapshot.snapshot_in", "u_snapshot.snapshot_out", "u_snapshot.snapshot_dropped", "u_snapshot.snapshot_empty"]
+reason = "counter snapshot held in clk and taken in ring_clk only when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.bist_control"]
+to     = ["u_bist.mask"]
+reason = "the macro mask is held in BIST_CTRL and copied into clk when the synchronized start fires"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.fail_report"]
+to     = ["u_tap.data_shift"]
+reason = "the fail mask is held stable while done is 1 and enters BIST_STATUS only under the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "capture", "bist"]
+from   = ["rst_n"]
+to     = ["u_reset_clk.release_stage"]
+reason = "asynchronous assertion, release through two flops, then two plain flops to the logic"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "capture", "bist"]
+from   = ["ring_rst_n"]
+to     = ["u_reset_ring.release_stage"]
+reason = "asynchronous assertion, release through two flops, then two plain flops to the logic"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_reset_clk.reset_pipe1", "u_reset_ring.reset_pipe1"]
+reason = "test_mode bypasses the reset synchronizers so the tester drives the reset, held static around each capture"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.state", "u_tap.instruction", "u_tap.instruction_shift", "u_tap.data_shift", "u_tap.bist_control", "u_tap.tdo"]
+reason = "IEEE 1149.1 asynchronous TAP reset with no release synchronizer; TMS is held at 1 across the release, so the controller stays in Test-Logic-Reset and no release race matters"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_snapshot.snapshot_in"]
+to     = ["scan_out"]
+reason = "scan_out carries shift data only; outside shift mode the tester does not sample it"
