@@ -2,7 +2,7 @@
 # mildura_ldec.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include  = "signoff/mildura_ldec.limits.toml"
+include  = ["signoff/mildura_ldec.limits.toml", "signoff/bumps.toml"]
 design   = "design.json"
 patience = 4
 

@@ -368,7 +368,7 @@ def netlist_run(odb, work):
                      if any(direction == "output" and function for direction, function in pins.values())
                      and not re.match(r"^(DFF|SDF|ICG|DLL|DHL|DFFASR)", master)}
     no_liberty = sorted(master for master in masters if split_vt(master)[0] and master not in liberty
-                        and not master.startswith("TAPCELL"))
+                        and not master.startswith(("TAPCELL", "FILLER", "DECAP")))
     if no_liberty:
         print(f"netlist: FAIL  no Liberty cell for {', '.join(no_liberty)}")
         return False
