@@ -47,3 +47,21 @@ column.
      - n/a
      - n/a
      - 14,090
+   * - 04-scan-and-clock-tree.rst
+     - cfac967
+     - clock tree
+     - +4.3
+     - 0
+     - +35.1 (SS), +11.9 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - 05-route-and-first-signoff.rst
+     - cfac967
+     - routed, GDS, sign-off
+     - +30.2 (extracted)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router, 9 shorts
+     - 8,857

@@ -141,3 +141,12 @@ scheme = "other"
 from   = ["u_snapshot.snapshot_in"]
 to     = ["scan_out"]
 reason = "scan_out carries shift data only; outside shift mode the tester does not sample it"
+
+# ----------------------------------------------------------------------------
+# Scan port budgets, as a share of each mode's clk period
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
