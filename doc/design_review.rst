@@ -5,11 +5,11 @@ Mildura-LDEC design review
 1 Review of the architecture
 ============================
 
-The architecture was reviewed against the requirements before any design work, by reviewers who had no part in it.
-They worked concrete cases through it and recomputed its budgets. Table 1 lists the faults they showed, with the fix
+The architecture was reviewed against the requirements before any design work, in three independent passes that
+worked concrete cases through it and recomputed its budgets. Table 1 lists the faults they showed, with the fix
 that the specification now holds and the run that covers each one. A state of "covered by test=NAME" means that the
-named testbench run checks the case, and all twelve runs pass on the RTL. A state of "planned" means that the named
-run comes later in the flow.
+named testbench run checks the case, and all twelve runs pass on the RTL. A flow run is named by its record in
+runs/.
 
 .. list-table:: Table 1  Findings of the architecture review
    :header-rows: 1
@@ -86,13 +86,15 @@ run comes later in the flow.
      - The two grids are placed as one centred 24 um lattice, with every pad whole on the die. The M8 and M9 straps
        are sized from a drop estimate at the first placed run.
      - Static IR drop at the first routed run, with the bumps as sources, and a drop estimate at placement.
-     - planned
+     - routed run 05: ir passed at 0.97% with the grid fed at its
+       pins; the run with the bumps as sources is open
    * - 9
      - ASAP7 scan flops have no asynchronous reset, so the reset synchronizers cannot be scan flops.
      - low
      - The synchronizer flops stay out of scan and test_mode bypasses them.
      - flow/check_targets.py lists the unscanned flops with their reason.
-     - planned
+     - covered by flow/check_targets.py (run 03) and the scan shift
+       simulation (run 04)
    * - 10
      - Codewords inside the engines at a BIST start are read from list banks under test and leave corrupted and
        uncounted.
@@ -108,14 +110,14 @@ run comes later in the flow.
      - medium
      - The clock tree balances both edges' port registers to the mean.
      - Signoff clocks at the first routed run.
-     - planned
+     - covered by signoff clocks (run 05, port skew 21.5 ps)
    * - 12
      - Every fakeram input needs about 50 ps of hold at every corner, so the 628 macro inputs need some 3,000 hold
        buffers.
      - low
      - The channels in front of the macro pin edges leave room for them.
      - Placed utilization in flow/check_targets.py, and hold at the first routed run.
-     - planned
+     - covered by run 05 (hold +7.4 ps at FF)
 
 The same review raised the lesser points of Table 2 without working them through. Each has a fix or a stated
 outcome.
@@ -150,7 +152,7 @@ outcome.
      - medium
      - A flatter structure spread over the 5 cycles of the LRP finder.
      - Placement timing report.
-     - planned
+     - covered by the placement timing report (run 03)
    * - L4
      - LIST_SIZE 0 or above 16 and a saturation above 31 had no stated outcome.
      - low
@@ -163,14 +165,14 @@ outcome.
      - low
      - Halos cover the pin channels only and rows are filled flush with the macro edges.
      - flow/check_targets.py checks utilization and keep-outs at placement.
-     - planned
+     - covered by flow/check_targets.py (run 03)
    * - L6
      - Only M6 runs west to east over the 256x128 banks.
      - low
      - None needed. Each bank is 84 um tall, which gives over 1,300 M6 tracks for the roughly 130 signals that cross
        it.
      - Routing congestion at the first routed run.
-     - planned
+     - covered by global routing without overflow (run 05)
 
 2 Second review
 ===============
@@ -198,7 +200,7 @@ specification.
      - test=reset_alone and test=reset_together check llr_out and ring_out at 0 from the 3rd edge of each reset and
        the first edge that samples the ports. The setup window itself is not seen in RTL simulation and is left to
        the timing of the reset paths at sign-off.
-     - covered by test=reset_alone and test=reset_together, timing planned
+     - covered by test=reset_alone and test=reset_together, and by the routed timing of run 05
    * - S2
      - BIST_CTRL.start is held at 1 and rst_n is pulsed. A start detector whose history is reset sees a new rising
        edge and starts BIST again in mid-traffic.
