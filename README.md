@@ -6,14 +6,16 @@ patterns, a 16-entry sorted list, a metric-difference combiner) and returns 24 s
 the LDPC decoder. Configuration and status counters sit on a register ring, and March C- BIST on the ten SRAM macros
 is started and read through an IEEE 1149.1 TAP. The block is flat, in ASAP7, at 1.06 GHz (943 ps).
 
-<img src="runs/place.png" width="220" alt="placed layout: two buffer banks at the west, four engine bands with their list banks">
+<img src="runs/final.png" width="220" alt="routed layout: two buffer banks at the west, four engine bands with their list banks">
 
 The specification, the interface, the integration notes and the design review table are in doc/.
 
 ## Status
 
-Not signed off. The RTL, the testbench and the flow through placement are complete and pass; the clock tree,
-routing, GDS and the full sign-off run in every mode are in progress, and the RTL is not frozen yet.
+Not signed off. The design is routed and streamed to GDS, and the signoff command passes every check on it but
+three, which stand in signoff/pending: routing (9 shorts of the VSS rails into the small macros' obstruction),
+electrical (18 pins over the slew limit at SS) and record. The own four-state netlist check fails on scan_out. The
+RTL is not frozen yet, so the outline is not frozen either.
 
 | item | state |
 |---|---|
@@ -21,29 +23,37 @@ routing, GDS and the full sign-off run in every mode are in progress, and the RT
 | bit-exact Python model and vectors (model/, tests/cases/) | closed |
 | full RTL at ENGINES = 4, testbench with twelve runs | closed, all runs pass |
 | coverage and mutants | pass (99.4% lines, 96.8% branches; mutants 27 of 30 and 18 of 20) |
-| constraints for func, shift, capture and bist; flow through placement | closed, placed func WNS -14.1 ps |
-| scan stitching, clock tree, routing, GDS | open |
-| full `signoff run` at every mode and corner, own netlist scripts | open |
+| constraints for func, shift, capture and bist; flow through placement | closed |
+| scan stitching, clock tree, routing, GDS | built (runs/04, runs/05) |
+| signoff on the routed database | all checks pass but routing, electrical and record |
+| own checks: scan shift, BIST on the netlist, targets | pass on the routed netlist |
+| own check: four-state reset simulation | passes on the RTL, fails on the netlist (scan_out unknown after reset) |
+| static IR drop with the bumps as sources | open (0.97% with the grid fed at its pins) |
 | RTL freeze and frozen outline | open |
 
 ## Targets and results
 
-Figures from the sign-off command name its run folder; flow figures name the run record in runs/. Commit ba08b51
-and later carry the bench figures; the placement figures come from commit 86f059d.
+Bench figures come from `signoff run --only bench` at commit 1bc9385 and later. Layout and timing figures come from
+the signoff command on the routed database of runs/05-route-and-first-signoff.rst (flow of commit cfac967).
+Power figures rest on the typical-only SRAM views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 3180 Mb/s | 3181.3 Mb/s | `signoff --only bench`, test=workload |
-| latency | at most 96 cycles | 78 (workload), 96 (jitter, within the contract) | `signoff --only bench` |
-| clk period | 943 ps at SS, 5% OCV, 28 ps uncertainty | placed func WNS -14.1 ps, TNS -237 ps | runs/03-placement-closure.rst |
-| cells | about 50,000 | 49,308 synthesized, 50,051 placed | runs/01-trial-synthesis.rst |
-| utilization | 53% | 53.00% at the floorplan, 54.0% placed | runs/03-placement-closure.rst |
-| outline | rectangle 1.6 : 1 | die 131.220 x 209.952 um | runs/01-trial-synthesis.rst |
-| SLVT share | at most 35% of cells | 13.5% placed | runs/03-placement-closure.rst |
-| setup and hold in all four modes at SS and FF | met | not yet measured after the clock tree | open |
-| static IR drop | at most 2.4% at the workload | not yet measured | open |
-| scan | 16 chains, equal within one flop | not yet stitched in a committed run | open |
-| BIST on the final netlist | passes, flags one injected fault | RTL bench only (test=bist, test=bist_fault) | open |
+| throughput | at least 3180 Mb/s | 3181.3 Mb/s | bench, test=workload |
+| latency | at most 96 cycles | 78 (workload), 96 (jitter, within the contract) | bench |
+| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty | +30.2 ps (func, capture, bist), +712.5 ps (shift) | signoff slack, run 05 |
+| hold, all four modes, SS and FF | met, 8 ps uncertainty | +33.3 ps at SS, +7.4 ps at FF | signoff slack, run 05 |
+| port registers from the mean arrival | within 30 ps | 21.5 ps | signoff clocks, run 05 |
+| cells | about 50,000 | 49,298 synthesized, 56,292 placed at the end | signoff size and placement |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 56.9% routed | targets script, signoff placement |
+| outline | rectangle 1.6 : 1 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um | signoff placement |
+| SLVT share | at most 35% of cells | 12.1% | targets script, run 05 |
+| signal layers | M1 to M7 | M2 to M7 used | signoff routing |
+| scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch | scan shift simulation, run 04 |
+| BIST on the final netlist | passes, flags one injected fault | passes; flags exactly macro 1 | bist_netlist.py, run 05 |
+| DRC and LVS | clean | clean | signoff drc and lvs, run 05 |
+| power on the workload | (estimate) | 67.7 mW, 47.9 mW of it macros | signoff power, run 05 |
+| static IR drop | at most 2.4% at the workload | 0.97% fed at the grid pins; bump-fed run open | signoff ir, run 05 |
 
 ## Layout of the repository
 
@@ -73,5 +83,8 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make timing`, `make check-targets` | placed timing per mode, and the floorplan and scan target check |
+| `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/ |
+| `make signoff` | the flow to GDS, `signoff run` on every check, then the own checks |
+| `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
