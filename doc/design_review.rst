@@ -86,8 +86,8 @@ runs/.
      - The two grids are placed as one centred 24 um lattice, with every pad whole on the die. The M8 and M9 straps
        are sized from a drop estimate at the first placed run.
      - Static IR drop at the first routed run, with the bumps as sources, and a drop estimate at placement.
-     - routed run 05: ir passed at 0.97% with the grid fed at its
-       pins; the run with the bumps as sources is open
+     - run 05 with the bumps as sources: VDD 1.17%, VSS 2.47%
+       against 2.4%; open (listed as pending)
    * - 9
      - ASAP7 scan flops have no asynchronous reset, so the reset synchronizers cannot be scan flops.
      - low

@@ -29,22 +29,29 @@ cover every check). Its verdicts:
      - none
    * - timing
      - corners, parasitics, slack, clocks, constrained, exceptions
-     - electrical (slew), sdc (scan port budgets)
+     - electrical (slew); sdc failed on the scan port budgets and passed after the configuration named them
    * - layout
-     - placement, macros, grid, power, ir
-     - routing (9 shorts)
+     - placement, macros, grid, power
+     - routing (9 shorts), ir (VSS 2.47% with the bumps as sources)
    * - decks
      - drc, lvs
      - none
    * - project
-     - lock, goals
-     - record
+     - lock, goals, record (after the second run)
+     - none
 
 Slack is positive in every mode at every corner: setup +30.2 ps at SS and hold +7.4 ps at FF in func, capture and
 bist, and setup +712.5 ps in shift. Clock skew is 50.7 ps, port skew 21.5 ps and clock slew 35.0 ps. Power on the
 workload is 67.7 mW, 47.9 mW of it the ten macros; these rest on the typical-only SRAM views and are estimates. The
-static IR drop read 0.97% in this run, with the grid fed at its block pins; the run with the bumps of
-signoff/bumps.toml as sources is the one that counts.
+static IR drop read 0.97% in the first run, with the grid fed at its block pins. A second run with the bumps of
+signoff/bumps.toml as sources (``--only timing,layout --record``) read 1.17% on VDD and 2.47% on VSS against
+2.4%::
+
+    fail drop/VSS: 2.4723 % (at most 2.4), 17.3 mV at g_engine[3].u_engine.u_list_store.u_list1.u_macro (116.569, 182.784)
+    note: static, with ideal supplies: VDD at the 90 points of power.sources; VSS at the 24 points of power.sources
+
+Each VSS pad lies over only one M9 strap of its rail, where each VDD pad lies over two, so VSS has a quarter of the
+feed points. The M9 strap pitch must be set so that every pad of both rails covers two straps.
 
 The failures, their causes and the fixes:
 
@@ -54,9 +61,10 @@ The failures, their causes and the fixes:
   placement and route.
 * electrical: 18 pins over the 0.32 ns slew limit at SS, worst 0.3287 ns on ``_51955_/A2``. An ECO of the routed
   database (repair_design and incremental routing) is the planned fix.
-* sdc: the scan ports carried 45% budgets in the SDC that no [[timing.port]] entry named; the configuration now
-  gives scan_* 45% of each mode's clk period.
-* record: runs/signoff.csv is written by a full run with --record, which has not been made yet.
+* sdc: the scan ports carried 45% budgets in the SDC that no [[timing.port]] entry named. The configuration now
+  gives scan_* 45% of each mode's clk period, and sdc passed 44 of 44 items in the second run.
+* record: runs/signoff.csv was missing. The second run wrote its twelve figures.
+* ir: VSS at 2.47%, as above.
 
 The own checks on the netlist of this database: scan shift passed on all 16 chains, BIST passed with no fault and
 flagged exactly macro 1 with a fault in u_buffer.u_bank1, and the targets script passed 16 of 16 (utilization

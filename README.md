@@ -14,7 +14,7 @@ The specification, the interface, the integration notes and the design review ta
 
 Not signed off. The design is routed and streamed to GDS, and the signoff command passes every check on it but
 three, which stand in signoff/pending: routing (9 shorts of the VSS rails into the small macros' obstruction),
-electrical (18 pins over the slew limit at SS) and record. The own four-state netlist check fails on scan_out. The
+electrical (18 pins over the slew limit at SS) and ir (VSS drop 2.47% against 2.4% with the bumps as sources). The own four-state netlist check fails on scan_out. The
 RTL is not frozen yet, so the outline is not frozen either.
 
 | item | state |
@@ -25,10 +25,10 @@ RTL is not frozen yet, so the outline is not frozen either.
 | coverage and mutants | pass (99.4% lines, 96.8% branches; mutants 27 of 30 and 18 of 20) |
 | constraints for func, shift, capture and bist; flow through placement | closed |
 | scan stitching, clock tree, routing, GDS | built (runs/04, runs/05) |
-| signoff on the routed database | all checks pass but routing, electrical and record |
+| signoff on the routed database | all checks pass but routing, electrical and ir |
 | own checks: scan shift, BIST on the netlist, targets | pass on the routed netlist |
 | own check: four-state reset simulation | passes on the RTL, fails on the netlist (scan_out unknown after reset) |
-| static IR drop with the bumps as sources | open (0.97% with the grid fed at its pins) |
+| static IR drop with the bumps as sources | open: VDD 1.17%, VSS 2.47% against 2.4% |
 | RTL freeze and frozen outline | open |
 
 ## Targets and results
@@ -53,7 +53,7 @@ Power figures rest on the typical-only SRAM views and are estimates.
 | BIST on the final netlist | passes, flags one injected fault | passes; flags exactly macro 1 | bist_netlist.py, run 05 |
 | DRC and LVS | clean | clean | signoff drc and lvs, run 05 |
 | power on the workload | (estimate) | 67.7 mW, 47.9 mW of it macros | signoff power, run 05 |
-| static IR drop | at most 2.4% at the workload | 0.97% fed at the grid pins; bump-fed run open | signoff ir, run 05 |
+| static IR drop | at most 2.4% at the workload | VDD 1.17%, VSS 2.47% (miss) | signoff ir, run 05 |
 
 ## Layout of the repository
 
