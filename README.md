@@ -14,8 +14,8 @@ The specification, the interface, the integration notes and the design review ta
 
 Not signed off. The design is routed and streamed to GDS, and the signoff command passes every check on it but
 three, which stand in signoff/pending: routing (9 shorts of the VSS rails into the small macros' obstruction),
-electrical (18 pins over the slew limit at SS) and ir (VSS drop 2.47% against 2.4% with the bumps as sources). The own four-state netlist check fails on scan_out. The
-RTL is not frozen yet, so the outline is not frozen either.
+electrical (18 pins over the slew limit at SS) and ir (VSS drop 2.47% against 2.4% with the bumps as sources).
+The own four-state netlist check fails on scan_out. The RTL is not frozen yet, so the outline is not frozen either.
 
 | item | state |
 |---|---|
