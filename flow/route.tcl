@@ -34,9 +34,10 @@ puts [slack_line "global route"]
 # ----------------------------------------------------------------------------
 
 # Global routes give longer wires than placement estimates; the paths that
-# they break are repaired and rerouted incrementally
+# they break are repaired and rerouted incrementally. Extracted wires came out
+# some 3% slower than this estimate, so slew and load keep a 10% margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

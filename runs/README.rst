@@ -65,3 +65,12 @@ column.
      - 0
      - 0 router, 9 shorts
      - 8,857
+   * - 06-slew-margin.rst
+     - this commit
+     - routed, layout and timing sign-off
+     - +39.8 (extracted)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 router, 9 shorts
+     - n/a

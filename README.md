@@ -13,8 +13,8 @@ The specification, the interface, the integration notes and the design review ta
 ## Status
 
 Not signed off. The design is routed and streamed to GDS, and the signoff command passes every check on it but
-three, which stand in signoff/pending: routing (9 shorts of the VSS rails into the small macros' obstruction),
-electrical (18 pins over the slew limit at SS) and ir (VSS drop 2.47% against 2.4% with the bumps as sources).
+two, which stand in signoff/pending: routing (9 shorts of the VSS rails into the small macros' obstruction) and ir
+(VSS drop 2.47% against 2.4% with the bumps as sources). The slew misses of run 05 were removed in run 06.
 The own four-state netlist check fails on scan_out. The RTL is not frozen yet, so the outline is not frozen either.
 
 | item | state |
@@ -25,7 +25,7 @@ The own four-state netlist check fails on scan_out. The RTL is not frozen yet, s
 | coverage and mutants | pass (99.4% lines, 96.8% branches; mutants 27 of 30 and 18 of 20) |
 | constraints for func, shift, capture and bist; flow through placement | closed |
 | scan stitching, clock tree, routing, GDS | built (runs/04, runs/05) |
-| signoff on the routed database | all checks pass but routing, electrical and ir |
+| signoff on the routed database | all checks pass but routing and ir (run 06 for layout and timing, run 05 for the rest) |
 | own checks: scan shift, BIST on the netlist, targets | pass on the routed netlist |
 | own check: four-state reset simulation | passes on the RTL, fails on the netlist (scan_out unknown after reset) |
 | static IR drop with the bumps as sources | open: VDD 1.17%, VSS 2.47% against 2.4% |
