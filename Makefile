@@ -7,6 +7,9 @@ PYTHON         ?= /usr/bin/python3
 CONFIG         := signoff/mildura_ldec.toml
 SIGNOFF_JOBS   ?= 8
 
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS  ?=
+
 export TMPDIR ?= /tmp
 
 .DEFAULT_GOAL := ci
@@ -57,13 +60,13 @@ ci:
 .PHONY: signoff own-checks
 own-checks:
 	status=0; \
-	for check in scan-shift bist-netlist reset-x targets; do \
+	for check in scan-shift bist-netlist reset-x targets check-targets-final; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff: backend
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mildura_ldec || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mildura_ldec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

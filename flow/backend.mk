@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 BACKEND_BUILD   := build/backend
-BACKEND_THREADS := 6
+BACKEND_THREADS := 8
 BACKEND_LIBS    := $(FLOW_BUILD)/lib_fast/.unpacked $(FLOW_BUILD)/lib_typical/.unpacked
 KLAYOUT         := klayout
 

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] common.tcl]
 # ----------------------------------------------------------------------------
 
 set backend_dir     $root_dir/build/backend
-set backend_threads 6
+set backend_threads 8
 set_thread_count $backend_threads
 
 # ----------------------------------------------------------------------------

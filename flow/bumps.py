@@ -22,6 +22,9 @@ RAILS = {"VDD": 0, "VSS": 1}
 # Feed points along each strap under a pad, from its centre
 FEED_OFFSETS = (-6.0, 0.0, 6.0)
 
+# Whole straps of its rail that each pad must cover (flow/pdn.tcl lines them up)
+MIN_STRAPS = 2
+
 
 def sites(length):
     """Site centres along a die edge of this length: as many as hold a whole pad, centred."""
@@ -62,10 +65,11 @@ for rail, parity in RAILS.items():
         for row, y in enumerate(rows):
             if column % 2 != parity or row % 2 != parity:
                 continue
-            under = [strap for strap in straps if strap[0] < x + PAD / 2 and strap[2] > x - PAD / 2
+            under = [strap for strap in straps if strap[0] >= x - PAD / 2 and strap[2] <= x + PAD / 2
                      and strap[1] < y + PAD / 2 and strap[3] > y - PAD / 2]
-            if not under:
-                raise SystemExit(f"bumps: no {FEED_LAYER} strap of {rail} lies under the pad at ({x:.3f}, {y:.3f})")
+            if len(under) < MIN_STRAPS:
+                raise SystemExit(f"bumps: {len(under)} whole {FEED_LAYER} straps of {rail} lie under the pad at "
+                                 f"({x:.3f}, {y:.3f}), against {MIN_STRAPS}")
             # A strap ends at the core edge, inside the pads of the outer row
             for strap in under:
                 centre = (max(strap[0], x - PAD / 2) + min(strap[2], x + PAD / 2)) / 2
@@ -87,7 +91,7 @@ lines = [
     "",
     f"# Die {width:.3f} x {height:.3f} um; site centres x {', '.join(f'{x:.3f}' for x in columns)}",
     f"# and y {', '.join(f'{y:.3f}' for y in rows)}. VDD takes even sites in both axes, VSS odd ones.",
-    "# Each 16 um pad feeds the M9 straps of its rail beneath it at three points each.",
+    "# Each 16 um pad feeds the two M9 straps of its rail beneath it at three points each.",
     "",
     "[power]",
 ]

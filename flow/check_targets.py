@@ -38,9 +38,12 @@ POWER_ONLY_LAYERS = ("M8", "M9")
 UNSCANNED = [
     (r"^u_reset_\w+\.release_stage\\?\[", "reset synchronizer with asynchronous reset"),
     (r"^u_tap\.", "TAP flop with asynchronous reset by trst_n"),
+    (r"^scan_lockup_", "lockup latch where a chain passes from clk to ring_clk"),
 ]
 SCAN_MASTER = re.compile(r"^SDFH")
 PLAIN_FLOP_MASTER = re.compile(r"^(DFF|DHL|DLL)")
+LOCKUP_MASTER = re.compile(r"^DLL")
+SCAN_OUT_GATE = re.compile(r"^AND2")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 CHAINS = 16
 
@@ -213,7 +216,15 @@ for bterm in placed.getBTerms():
 for net in placed.getNets():
     wire = net.getWire()
     if wire and not net.isSpecial():
-        layers = {shape.getTechLayer().getName() for shape in wire.getShapes() if shape.getTechLayer()}
+        layers = set()
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                layers.add(decoder.getLayer().getName())
         if layers & set(POWER_ONLY_LAYERS):
             high_signals.append(net.getName())
 report("signals_on_power_layers", len(high_signals), not high_signals, "; ".join(high_signals[:3]))
@@ -247,17 +258,35 @@ report("scan_enable_from_scan_en", f"{len(scan_flops) - len(enable_wrong)} of {l
 if stitched == 0:
     report("chains", f"not stitched; {self_tied} scan inputs take their own flop's output", self_tied == len(scan_flops))
 else:
+    # From each scan_out back to its scan_in: through the port gate on test_mode,
+    # flops by SI and lockup latches by D; flops of other clocks stay off the
+    # chains with their own data on SI
+    off_chain = sum(1 for flop in scan_flops if flop.findITerm("SI").getNet() == flop.findITerm("D").getNet())
     lengths = []
     for index in range(CHAINS):
         bterm = placed.findBTerm(f"scan_out[{index}]")
         kind, where = source_of(bterm.getNet()) if bterm and bterm.getNet() else ("undriven", None)
+        if kind == "inst" and SCAN_OUT_GATE.match(where.getInst().getMaster().getName()):
+            gate = where.getInst()
+            if source_of(gate.findITerm("B").getNet()) != ("port", "test_mode"):
+                kind, where = ("gate", gate.getName())
+            else:
+                kind, where = source_of(gate.findITerm("A").getNet())
         length = 0
-        while kind == "inst" and SCAN_MASTER.match(where.getInst().getMaster().getName()) and length <= len(scan_flops):
-            length += 1
-            kind, where = source_of(where.getInst().findITerm("SI").getNet())
+        steps = 0
+        while kind == "inst" and steps <= len(scan_flops):
+            master = where.getInst().getMaster().getName()
+            if SCAN_MASTER.match(master):
+                length += 1
+                kind, where = source_of(where.getInst().findITerm("SI").getNet())
+            elif LOCKUP_MASTER.match(master):
+                kind, where = source_of(where.getInst().findITerm("D").getNet())
+            else:
+                break
+            steps += 1
         lengths.append(length if (kind, where) == ("port", f"scan_in[{index}]") else -1)
-    report("chains", f"{CHAINS} chains, lengths {min(lengths)} to {max(lengths)}",
-           min(lengths) > 0 and max(lengths) - min(lengths) <= 1 and sum(lengths) == len(scan_flops))
+    report("chains", f"{CHAINS} chains, lengths {min(lengths)} to {max(lengths)}, {off_chain} scan flops off chain",
+           min(lengths) > 0 and max(lengths) - min(lengths) <= 1 and sum(lengths) + off_chain == len(scan_flops))
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -66,8 +66,9 @@ set buffer_cell {BUFx2_ASAP7_75t_R A Y}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline frozen with the RTL; zero derives it from the synthesized area
-set core_width_um    0
+# Outline frozen with the RTL (die 131.220 x 209.952 um); zero derives it
+# from the synthesized area at the target utilization
+set core_width_um    126.9
 set aspect_ratio     1.6
 set utilization      0.53
 set core_margin_um   2.16

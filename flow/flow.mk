@@ -82,7 +82,7 @@ $(FLOW_BUILD)/engine/synth.v: $(FLOW_BUILD)/engine/synth.stamp | $(FLOW_LIBS)
 # Floorplan, macros and pins
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn place timing check-targets
+.PHONY: floorplan pdn place timing check-targets check-targets-final
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
@@ -166,3 +166,6 @@ $(FLOW_BUILD)/timing/summary.txt: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/tim
 
 check-targets: $(FLOW_BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/check_targets.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb
+
+check-targets-final: $(FLOW_BUILD)/final.odb
+	$(OPENROAD_PYTHON) flow/check_targets.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/final.odb

@@ -37,6 +37,11 @@ STRAP_CLEARANCE = 0.05
 MACRO_GRID_Y = 2.16
 SITE = 0.054
 
+# A macro whose bottom lies on a row boundary takes half of that boundary's
+# followpin rail into its obstruction, and the grid does not cut that rail.
+# One M4 track higher, the rail clears the macro by 39 nm.
+MACRO_RAISE = 0.048
+
 BUFFER_MASTER = "fakeram_256x128"
 LIST_MASTER = "fakeram7_256x34"
 TAP_CELL = "TAPCELL_ASAP7_75t_R"
@@ -150,6 +155,7 @@ for engine in engines:
 
 for name, (inst, x, y, orient) in sorted(places.items()):
     x = clear_of_straps(inst, x, orient, x0)
+    y += MACRO_RAISE
     inst.setOrient(orient)
     inst.setLocation(int(round(x * dbu)), int(round(y * dbu)))
     inst.setPlacementStatus("FIRM")

@@ -16,6 +16,8 @@ from openroad import Design, Tech
 CHAINS = 16
 SCAN_MASTER = re.compile(r"^SDFH")
 LOCKUP_MASTER = "DLLx1_ASAP7_75t_R"
+GATE_MASTER = "AND2x2_ASAP7_75t_R"
+GATE_NAME = "scan_out_gate_{}"
 CHAINED_CLOCKS = ("clk", "ring_clk")
 SYNC_FIRST_STAGE = re.compile(r"sync_stage1")
 CLOCK_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -232,7 +234,10 @@ def chains_by_placement():
         latch.findITerm("CLK").connect(block.findNet("clk"))
         chains[ring_chain] = chains[ring_chain] + [latch] + ring_part
 
-    # Scan outputs are tied low until stitched: the ties and their buffers go
+    # Scan outputs are tied low until stitched: the ties and their buffers go.
+    # Each chain reaches its port through an AND with test_mode, so that the
+    # port is 0 in functional use, where the last flop holds no reset value.
+    test_mode = block.findBTerm("test_mode").getNet()
     heads, tails = [], []
     for index in range(CHAINS):
         scan_in = block.findBTerm(f"scan_in[{index}]")
@@ -245,9 +250,48 @@ def chains_by_placement():
         if old is not None:
             scan_out.disconnect()
             remove_tie(old)
+        gate = odb.dbInst_create(block, db.findMaster(GATE_MASTER), GATE_NAME.format(index))
+        x, y = centre(chains[index][-1])
+        gate.setLocation(int(x * dbu), int(y * dbu))
+        gate.setPlacementStatus("PLACED")
+        gated = odb.dbNet_create(block, f"scan_out_gated[{index}]")
+        gate.findITerm("Y").connect(gated)
+        scan_out.connect(gated)
+        gate.findITerm("B").connect(test_mode)
         heads.append(head)
-        tails.append(scan_out)
+        tails.append(gate.findITerm("A"))
     return chains, heads, tails
+
+
+def scan_out_gate(index):
+    """The AND gate that drives scan_out through its port buffers."""
+    net = block.findBTerm(f"scan_out[{index}]").getNet()
+    for _ in range(64):
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None:
+            break
+        inst = driver.getInst()
+        if inst.getName() == GATE_NAME.format(index):
+            return inst
+        if not BUFFER.match(inst.getMaster().getName()):
+            break
+        net = inst.findITerm("A").getNet()
+    raise SystemExit(f"scan_stitch: scan_out[{index}] is not driven by {GATE_NAME.format(index)}")
+
+
+def tail_driver(term):
+    """The cell behind a tail pin through buffers, which are noted for removal."""
+    net = term.getNet()
+    for _ in range(64):
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if not BUFFER.match(inst.getMaster().getName()):
+            return inst
+        scan_buffers.add(inst.getName())
+        net = inst.findITerm("A").getNet()
+    return None
 
 
 def remove_tie(net):
@@ -276,7 +320,6 @@ def chains_by_leaf():
     chains, heads, tails = [], [], []
     for index in range(CHAINS):
         scan_in = block.findBTerm(f"scan_in[{index}]")
-        scan_out = block.findBTerm(f"scan_out[{index}]")
         head_loads = chain_loads(scan_in.getNet())
         if len(head_loads) != 1:
             raise SystemExit(f"scan_stitch: scan_in[{index}] reaches {len(head_loads)} scan inputs")
@@ -289,11 +332,11 @@ def chains_by_leaf():
                 raise SystemExit(f"scan_stitch: {chain[-1].getName()} feeds {len(following)} scan inputs")
             chain.append(following[0])
 
-        # scan_out takes a port buffer at the scan stage; its input is the tail
-        driver = scan_out.getNet().getFirstOutput()
-        if driver is None or driver.getInst() != chain[-1] and not BUFFER.match(driver.getInst().getMaster().getName()):
+        # The tail is the scan_out gate's input, behind any repair buffers
+        tail = scan_out_gate(index).findITerm("A")
+        if tail_driver(tail) != chain[-1]:
             raise SystemExit(f"scan_stitch: chain {index} does not end at scan_out[{index}]")
-        tails.append(driver.getInst().findITerm("A") if driver.getInst() != chain[-1] else scan_out)
+        tails.append(tail)
         heads.append(data_pin(chain[0]).getNet())
         chains.append(chain)
 

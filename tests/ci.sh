@@ -54,7 +54,7 @@ done
 # Bench and mutants
 # ----------------------------------------------------------------------------
 
-step bench   signoff_step build/ci/bench.log   --only lock,design,bench --out build/signoff/ci_bench
+step bench   signoff_step build/ci/bench.log   --only lock,design,bench,coverage --out build/signoff/ci_bench
 step mutants signoff_step build/ci/mutants.log --only mutants --out build/signoff/ci_mutants
 
 # ----------------------------------------------------------------------------

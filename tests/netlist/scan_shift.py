@@ -22,6 +22,7 @@ SCAN_CELL      = re.compile(r"^SDFH")
 LOCKUP_CELL    = re.compile(r"^DLL")
 BUFFER_CELL    = re.compile(r"^(BUF|HB)")
 INVERTER       = re.compile(r"^INV")
+AND_CELL       = re.compile(r"^AND2")
 CLOCK_GATE     = re.compile(r"^ICG")
 SET_RESET_CELL = re.compile(r"^DFFASRHQN")
 TIE_HIGH       = re.compile(r"^TIEHI")
@@ -179,6 +180,10 @@ class Netlist:
                 return None
         return None
 
+    def test_mode_gate(self, name):
+        """An AND whose other input is test_mode, which passes a chain in test."""
+        return self.clock_root(self.pins[name].get("B", "")) == "test_mode"
+
     def chain_loads(self, net, inversions=0, depth=0):
         """Scan and lockup inputs reached from a net through buffers and inverters."""
         found = []
@@ -191,6 +196,8 @@ class Netlist:
             elif pin == "A" and depth < 64 and (BUFFER_CELL.match(cell) or INVERTER.match(cell)):
                 below = 1 if INVERTER.match(cell) else 0
                 found += self.chain_loads(self.pins[name]["Y"], inversions + below, depth + 1)
+            elif pin == "A" and depth < 64 and AND_CELL.match(cell) and self.test_mode_gate(name):
+                found += self.chain_loads(self.pins[name]["Y"], inversions, depth + 1)
         return found
 
     def trace(self, index):
