@@ -558,7 +558,8 @@ module mildura_ldec_tb;
 
   // Reset reaches the logic on the third edge after the pin falls and is
   // released after the fourth edge after the pin rises, so edge five is the
-  // first one out of reset
+  // first one out of reset. In test mode the pin bypasses the two release
+  // flops and edge three is the first.
   longint clk_cycle          = 0;
   int     clk_low_edges      = 0;
   int     clk_high_edges     = 0;
@@ -730,7 +731,7 @@ module mildura_ldec_tb;
       clk_low_edges = 0;
       if (clk_reset_active) begin
         clk_high_edges++;
-        if (clk_high_edges == 5) begin
+        if (clk_high_edges == (test_mode === 1'b1 ? 3 : 5)) begin
           clk_reset_active = 1'b0;
           clk_first_edge   = 1'b1;
           clk_reset_released();
@@ -1461,6 +1462,29 @@ module mildura_ldec_tb;
     tap_moves(2'b01, 2);
   endtask
 
+  // Instruction scan that rests in Pause-IR before bit split; with split 4 it leaves through Exit2-IR to Update-IR
+  task automatic tap_ir_paused(input logic [3:0] code, input int split, output logic [3:0] captured);
+    bit bit_out;
+    if (tap_state != TAP_IDLE) begin
+      fail($sformatf("instruction scan started in TAP state %0d", tap_state));
+    end
+    tap_moves(4'b0011, 4);
+    for (int i = 0; i < 4; i++) begin
+      if (i == split) begin
+        tap_moves(5'b01000, 5);
+      end
+      tap_step(i == split - 1 || i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    if (split == 4) begin
+      tap_moves(6'b011000, 6);
+    end else begin
+      tap_moves(2'b01, 2);
+    end
+    tap_ir_now = code;
+    check(captured == IR_CAPTURE, $sformatf("IR capture %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+  endtask
+
   task automatic tap_load(input logic [3:0] code);
     logic [3:0] captured;
     if (tap_ir_now != code) begin
@@ -2032,6 +2056,32 @@ module mildura_ldec_tb;
     traffic_on    = 1'b1;
   endtask
 
+  // Sector starts on edges 2 to 7 after the rst_n pin rises, all dropped because the intake waits for the
+  // configuration transfer. Edge 5 is the first out of reset, or edge 3 in test mode.
+  task automatic reset_clk_early(string label, bit test);
+    logic [31:0] value;
+    real         arrival;
+    int          expected;
+    traffic_on = 1'b0;
+    drain(2000);
+    settle();
+    @(negedge clk);
+    test_mode = test;
+    pulse_rst_n(8);
+    repeat (6) begin
+      queue_codeword(pool_next(), 1'b1, 0);
+    end
+    drain(1000);
+    settle();
+    expected = test ? 5 : 3;
+    wait_ring(12);
+    read_counter(ADDR_CW_DROP, value, arrival);
+    check(value == expected, $sformatf("%s: CW_DROP %0d for sector starts on edges 2 to 7, expected %0d", label, value,
+                                       expected));
+    check_counters_exact(label);
+    test_mode = 1'b0;
+  endtask
+
   // ring_rst_n alone in mid-traffic
   task automatic reset_ring_alone(string label);
     logic [15:0] value;
@@ -2191,6 +2241,10 @@ module mildura_ldec_tb;
     check_config_readback("reset_alone end");
     check(settings[setting_in_use].value == ring_config, "reset_alone: configuration in use differs from the ring");
     check_counters_exact("reset_alone end");
+
+    // Test mode with scan_en at 0 takes rst_n straight from the pin
+    reset_clk_early("rst_n in test mode", 1'b1);
+    reset_clk_early("rst_n after test mode", 1'b0);
     quiet_tail();
   endtask
 
@@ -2530,8 +2584,45 @@ module mildura_ldec_tb;
     end
     tap_moves(2'b01, 2);
     check(value[31:0] == IDCODE, $sformatf("tap: IDCODE through Pause-DR %h", value[31:0]));
+
+    // Capture-DR straight to Exit1-DR and Pause-DR shifts nothing
+    tap_moves(8'b01000101, 8);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, bit_out);
+      value[i] = bit_out;
+    end
+    tap_moves(2'b01, 2);
+    check(value[31:0] == IDCODE, $sformatf("tap: IDCODE after Capture-DR, Exit1-DR, Pause-DR %h", value[31:0]));
+
+    // Capture-DR, Exit1-DR, Update-DR writes back the value captured
+    bist_control(10'h1C6, 1'b0, previous);
+    tap_moves(5'b01101, 5);
+    bist_control(10'h000, 1'b0, previous);
+    check(previous == {10'h1C6, 1'b0}, $sformatf("tap: BIST_CTRL %b after an update with no shift", previous));
+
+    // Capture-IR, Exit1-IR, Update-IR loads the capture value, which is IDCODE
+    tap_ir(IR_BYPASS, captured);
+    tap_moves(6'b011011, 6);
+    tap_ir_now = IR_CAPTURE;
+    tap_dr(40, 64'hFF_0000_0000, value);
+    check(value[31:0] == IDCODE && value[39:32] == 8'h00,
+          $sformatf("tap: IDCODE after an instruction update with no shift %h", value[39:0]));
+
+    // Instruction scans paused in Pause-IR, resumed to Shift-IR or ended through Update-IR
+    tap_ir(IR_BYPASS, captured);
+    tap_ir_paused(IR_IDCODE, 2, captured);
+    tap_dr(40, 64'hFF_0000_0000, value);
+    check(value[31:0] == IDCODE && value[39:32] == 8'h00,
+          $sformatf("tap: IDCODE after a paused instruction scan %h", value[39:0]));
+    tap_ir_paused(IR_BIST_STATUS, 1, captured);
+    tap_dr(16, 64'hFFFF, value);
+    check(value[15:0] == 16'hF000, $sformatf("tap: BIST_STATUS after a paused instruction scan %h", value[15:0]));
+    tap_ir_paused(IR_BYPASS, 4, captured);
+    tap_dr(17, 64'h1_5A3C, value);
+    check(value[16:0] == 17'h0_B478, $sformatf("tap: BYPASS after Exit2-IR to Update-IR %h", value[16:0]));
     $display("tap: trst_n with tck stopped, TMS 0,1,1,0,0 to Shift-IR, IR capture 0001, IDCODE %h, BYPASS and %0d codes as BYPASS",
              IDCODE, codes - 1);
+    $display("tap: captures straight to Exit1, paused instruction scans in both directions out of Exit2-IR");
     quiet_tail();
   endtask
 
