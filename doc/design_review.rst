@@ -83,11 +83,10 @@ runs/.
      - Bump grids placed from the die origin leave pads hanging off the die and a corner far from any VSS pad. A
        sheet estimate gives 3.4% drop against 3%.
      - medium
-     - The two grids are placed as one centred 24 um lattice, with every pad whole on the die. The M8 and M9 straps
-       are sized from a drop estimate at the first placed run.
-     - Static IR drop at the first routed run, with the bumps as sources, and a drop estimate at placement.
-     - run 05 with the bumps as sources: VDD 1.17%, VSS 2.47%
-       against 2.4%; open (listed as pending)
+     - The two grids are placed as one centred 24 um lattice, with every pad whole on the die. The M9 straps run
+       every 9.6 um per rail from that lattice, so that every pad covers two whole straps of its rail (Table 5, F2).
+     - Static IR drop with the bumps as sources, from the first routed run on.
+     - covered by signoff ir (run 07: VDD 1.16%, VSS 2.05%, against 2.4%)
    * - 9
      - ASAP7 scan flops have no asynchronous reset, so the reset synchronizers cannot be scan flops.
      - low
@@ -110,14 +109,14 @@ runs/.
      - medium
      - The clock tree balances both edges' port registers to the mean.
      - Signoff clocks at the first routed run.
-     - covered by signoff clocks (run 05, port skew 21.5 ps)
+     - covered by signoff clocks (run 07, port skew 19.4 ps)
    * - 12
      - Every fakeram input needs about 50 ps of hold at every corner, so the 628 macro inputs need some 3,000 hold
        buffers.
      - low
      - The channels in front of the macro pin edges leave room for them.
      - Placed utilization in flow/check_targets.py, and hold at the first routed run.
-     - covered by run 05 (hold +7.4 ps at FF)
+     - covered by signoff slack (run 07, hold +4.2 ps at FF)
 
 The same review raised the lesser points of Table 2 without working them through. Each has a fix or a stated
 outcome.
@@ -270,3 +269,42 @@ section 5.
      - test=jitter checks all 600 latencies against the formula, with a worst case of 96 cycles. test=burst checks
        that no codeword leaves later than the formula.
      - covered by test=jitter and test=burst
+
+4 Found in layout
+=================
+
+The first routed runs and the project's own netlist checks found the cases of Table 5. Each fix is in the flow, and
+the specification, section 11 or 12, states it.
+
+.. list-table:: Table 5  Findings of the layout runs
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - F1
+     - A macro whose south edge lies on a row boundary takes half of that boundary's followpin rail (9 nm) into its
+       obstruction, and the grid does not cut that rail: 9 shorts of VSS M2 rails in run 05.
+     - high
+     - Each macro is raised one M4 track (48 nm) off its row boundary, so the rail clears it by 39 nm.
+     - signoff routing
+     - covered by signoff routing (run 07, 0 shorts)
+   * - F2
+     - With M9 straps every 12 um per rail, each VSS pad reached only one strap: VSS drop 2.47% against 2.4% in
+       run 05.
+     - medium
+     - M9 straps every 9.6 um per rail, aligned to the bump lattice; flow/bumps.py stops when a pad covers fewer
+       than two straps of its rail, as it does on the run-06 database.
+     - signoff ir
+     - covered by signoff ir (run 07, VSS 2.05%)
+   * - F3
+     - Every chain ends on a data flop with no reset, so scan_out is unknown after reset in functional use (the
+       four-state netlist check failed on run 05).
+     - medium
+     - Each chain reaches scan_out through an AND with test_mode.
+     - tests/reset_x on the final netlist; the scan shift simulation passes through the gate
+     - covered by tests/reset_x and the scan shift simulation (run 07)

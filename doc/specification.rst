@@ -35,6 +35,9 @@ The names in Table 1 are used in every file of the project and in the sign-off l
 
 The ports, the register map and the TAP are specified in the Mildura-LDEC interface.
 
+The RTL is frozen as of commit ba08b51, the last commit that changed rtl/, together with the outline of section 12.
+A later RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
+
 2 Data path
 ===========
 
@@ -575,7 +578,8 @@ Every clk and ring_clk flop is a scan flop (SDFH, whose QN output inverts the ch
 synchronizer flops with asynchronous reset, which test_mode bypasses. The flops are stitched after placement into 16
 chains of equal length within one flop, ordered by placement, between scan_in[15:0] and scan_out[15:0]. A DLLx1
 lockup latch sits wherever a chain passes from one clock to the other, and no chain ends on the first stage of a
-synchronizer. scan_en opens every clock gate. The tck flops, those of the TAP and of the busy and done synchronizers,
+synchronizer. Each chain reaches its scan_out port through an AND with test_mode, so the port is 0 in functional use,
+where the last flop of a chain holds no reset value. scan_en opens every clock gate. The tck flops, those of the TAP and of the busy and done synchronizers,
 are not scanned, because they belong to the test access controller, and the TAP is tested by its own IEEE 1149.1
 sequences.
 
@@ -612,7 +616,8 @@ happens. The start, mask and status bits are specified in the Mildura-LDEC inter
 The die is 1.6 times taller than it is wide, so the four engines lie as bands across the west-to-east flow. The
 outline comes from the first synthesis and floorplan of the flow (flow/synth.tcl and flow/floorplan.tcl) at 53%
 utilization. The die is 131.220 x 209.952 um (27,550 um2) and the core 126.900 x 205.470 um (26,074 um2), 2.16 um
-inside each die edge at the west, east and south. The outline is fixed at RTL freeze. LLR inputs are on the west
+inside each die edge at the west, east and south. The outline is frozen with the RTL: flow/common.tcl fixes the core
+width at 126.9 um, and utilization at the floorplan is 53.00%. LLR inputs are on the west
 edge, LLR outputs on the east edge, and the ring, TAP, scan, clock and reset pins on the south edge, with clk at its
 middle. Pins are placed in bit order along each edge.
 
@@ -629,12 +634,13 @@ From west to east the die holds these units:
 
 A south strip holds the ring node, the TAP, the BIST sequencer and the reset synchronizers beside their pins. Every
 macro pin edge has a channel of at least 10 um in front of it, with room for the hold buffers that the SRAM inputs
-need (about 50 ps at every corner, some 3,000 buffers). Macros sit on the placement grid, rows are filled flush with
-their edges, and halos keep cells out of the pin channels only.
+need (about 50 ps at every corner, some 3,000 buffers). Each macro's south edge lies one M4 track (48 nm) above a row
+boundary, so that the followpin rail on that boundary clears the macro's obstruction. Rows are cut at the macros'
+edges, and halos keep cells out of the pin channels only.
 
 The power grid uses M1 and M2 rails, M5 to M7 straps, which also cross the macros' M4 supply pins, and M8 and M9
-straps for power only. Signals use M1 to M7. The width and pitch of the M8 and M9 straps are derived from a drop
-estimate at the first placed run.
+straps for power only. Signals use M1 to M7. The M8 straps are 1.6 um wide every 12 um per rail, and the M9 straps
+1.6 um wide every 9.6 um per rail, placed from the bump lattice below.
 
 Each rail is fed from 16 um bumps on a 48 um grid, and the VSS grid is offset from the VDD grid by 24 um in x and y.
 Together the two grids use sites of one 24 um lattice, which is placed by this rule in each axis of a die
@@ -671,8 +677,10 @@ Placing the grids from the die origin instead leaves the pads of the first colum
      - 8
      - 53.1 um
 
-Each bump feeds the M9 straps beneath it. M9 runs north to south, so at least one M9 strap of each rail lies under each
-of its bump columns.
+Each bump feeds the M9 straps beneath it. M9 runs north to south, with a VSS strap 4.8 um west of the first VSS pad
+column and straps of each rail every 9.6 um. Since 24 um is two and a half pitches, every pad of either rail covers two
+whole straps of its own rail, 4.8 um either side of its centre. M9 is 0.4 ohm a square, so a pad that reaches a
+single strap drops about twice as much; flow/bumps.py stops when a pad covers fewer than two.
 
 13 Budgets
 ==========

@@ -66,7 +66,7 @@ column.
      - 0 router, 9 shorts
      - 8,857
    * - 06-slew-margin.rst
-     - this commit
+     - dfcc90c
      - routed, layout and timing sign-off
      - +39.8 (extracted)
      - 0
@@ -74,3 +74,12 @@ column.
      - 0
      - 0 router, 9 shorts
      - n/a
+   * - 07-clean-checkout-signoff.rst
+     - 6bd6dfb (flow), 97bf3f1 (sign-off)
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +37.2 (extracted)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 8,921

@@ -12,48 +12,58 @@ The specification, the interface, the integration notes and the design review ta
 
 ## Status
 
-Not signed off. The design is routed and streamed to GDS, and the signoff command passes every check on it but
-two, which stand in signoff/pending: routing (9 shorts of the VSS rails into the small macros' obstruction) and ir
-(VSS drop 2.47% against 2.4% with the bumps as sources). The slew misses of run 05 were removed in run 06.
-The own four-state netlist check fails on scan_out. The RTL is not frozen yet, so the outline is not frozen either.
+Signed off: **SIGNOFF PASS** at commit 97bf3f1 (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable, each with its reason), and every own check passed. `make signoff` first ran in a fresh clone
+of 6bd6dfb with an empty build folder, from synthesis to GDS and sign-off; its only misses were two rows of the
+pending list with nothing failing under them. With those rows removed, `make signoff` ran again in that clone at
+97bf3f1, rebuilt no stage, since no flow input had changed, and passed. See runs/07-clean-checkout-signoff.rst. No
+pending row remains.
+
+The RTL is frozen as of commit ba08b51, with the outline below (core width fixed in flow/common.tcl). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table (doc/) | closed |
 | bit-exact Python model and vectors (model/, tests/cases/) | closed |
 | full RTL at ENGINES = 4, testbench with twelve runs | closed, all runs pass |
-| coverage and mutants | pass (99.4% lines, 96.8% branches; mutants 27 of 30 and 18 of 20) |
+| coverage and mutants | pass (99.7% lines, 99.7% branches; mutants 27 of 30 and 18 of 20), coverage in CI |
 | constraints for func, shift, capture and bist; flow through placement | closed |
-| scan stitching, clock tree, routing, GDS | built (runs/04, runs/05) |
-| signoff on the routed database | all checks pass but routing and ir (run 06 for layout and timing, run 05 for the rest) |
-| own checks: scan shift, BIST on the netlist, targets | pass on the routed netlist |
-| own check: four-state reset simulation | passes on the RTL, fails on the netlist (scan_out unknown after reset) |
-| static IR drop with the bumps as sources | open: VDD 1.17%, VSS 2.47% against 2.4% |
-| RTL freeze and frozen outline | open |
+| scan stitching, clock tree, routing, GDS | closed (run 07) |
+| signoff on the routed database, all four modes, SS, TT and FF | SIGNOFF PASS (run 07) |
+| own checks: scan shift, BIST on the netlist, four-state reset, targets | pass on the final netlist (run 07) |
+| RTL freeze and frozen outline | closed (ba08b51; die 131.220 x 209.952 um) |
+
+Known limits, each written down in the documents: five surviving mutants (6, 24, 27, 99, 102) are argued by hand to
+change no output, not proved; BIST_CTRL is cleared only by trst_n, not by Test-Logic-Reset through TMS; the BIST mask
+must not be rewritten while start is 1; the per-engine list bank toggle has no functional effect in the engine
+schedule; hold slack at FF is +4.2 ps. Power and IR figures rest on typical-only SRAM views and are estimates.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only bench` at commit 1bc9385 and later. Layout and timing figures come from
-the signoff command on the routed database of runs/05-route-and-first-signoff.rst (flow of commit cfac967).
+Bench figures come from the signoff run of run 07 (commit 97bf3f1). Layout and timing figures come from the signoff
+command on the routed database of runs/07-clean-checkout-signoff.rst (flow of commit 6bd6dfb, signoff at 97bf3f1).
 Power figures rest on the typical-only SRAM views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 3180 Mb/s | 3181.3 Mb/s | bench, test=workload |
-| latency | at most 96 cycles | 78 (workload), 96 (jitter, within the contract) | bench |
-| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty | +30.2 ps (func, capture, bist), +712.5 ps (shift) | signoff slack, run 05 |
-| hold, all four modes, SS and FF | met, 8 ps uncertainty | +33.3 ps at SS, +7.4 ps at FF | signoff slack, run 05 |
-| port registers from the mean arrival | within 30 ps | 21.5 ps | signoff clocks, run 05 |
-| cells | about 50,000 | 49,298 synthesized, 56,292 placed at the end | signoff size and placement |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 56.9% routed | targets script, signoff placement |
-| outline | rectangle 1.6 : 1 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um | signoff placement |
-| SLVT share | at most 35% of cells | 12.1% | targets script, run 05 |
+| latency | at most 96 cycles | 78 (workload), 96 (jitter, within the contract) | bench, targets script |
+| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty | +37.2 ps (func, capture, bist), +686.8 ps (shift) | signoff slack |
+| hold, all four modes, SS and FF | met, 8 ps uncertainty | +30.4 ps at SS, +4.2 ps at FF | signoff slack |
+| port registers from the mean arrival | within 30 ps (signoff bar 47.2 ps, 5% of the period) | 19.4 ps | signoff clocks |
+| clock skew and insertion, clk, SS | own targets | 68.6 ps, 396.9 ps | targets script |
+| cells | about 50,000 | 49,298 synthesized, 56,972 placed at the end | signoff size and placement |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 57.2% routed | targets script, signoff placement |
+| outline (frozen) | rectangle 1.6 : 1 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um (26,074 um2) | signoff placement |
+| SLVT share | at most 35% of cells | 11.9% | targets script |
 | signal layers | M1 to M7 | M2 to M7 used | signoff routing |
-| scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch | scan shift simulation, run 04 |
-| BIST on the final netlist | passes, flags one injected fault | passes; flags exactly macro 1 | bist_netlist.py, run 05 |
-| DRC and LVS | clean | clean | signoff drc and lvs, run 05 |
-| power on the workload | (estimate) | 67.7 mW, 47.9 mW of it macros | signoff power, run 05 |
-| static IR drop | at most 2.4% at the workload | VDD 1.17%, VSS 2.47% (miss) | signoff ir, run 05 |
+| scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch | scan shift simulation |
+| BIST on the final netlist | passes, flags one injected fault | passes; flags exactly macro 1 | bist_netlist.py |
+| control outputs after reset | none unknown | none unknown, RTL and netlist | tests/reset_x |
+| DRC and LVS | clean | clean | signoff drc and lvs |
+| power on the workload | (estimate) | 67.9 mW, 47.9 mW of it macros | signoff power |
+| static IR drop | at most 2.4% at the workload | VDD 1.16%, VSS 2.05% | signoff ir, bumps as sources |
 
 ## Layout of the repository
 
@@ -79,12 +89,12 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, document parse, bench and mutants through signoff, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make timing`, `make check-targets` | placed timing per mode, and the floorplan and scan target check |
 | `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/ |
-| `make signoff` | the flow to GDS, `signoff run` on every check, then the own checks |
-| `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures |
+| `make signoff` | the flow to GDS, `signoff run` on every check, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures, and the floorplan and scan target check on the final database |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
