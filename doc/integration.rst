@@ -103,7 +103,8 @@ The block has 16 scan chains of equal length within one flop, about 735 flops ea
 chip's run-length test-data decompressor, so the chains need equal length and the block holds no decompression logic
 of its own. A Hybrid Test Compression Technique for Efficient Testing of Systems-on-a-Chip describes run-length codes
 of the kind such a decompressor expands. scan_out[15:0] returns the chain outputs to the chip. In the RTL scan_out is
-0, and the final netlist drives it from the last flop of each chain.
+0, and the final netlist drives it from the last flop of each chain through an AND with test_mode, so it stays 0 in
+functional use and follows the chain when test_mode is 1. The chains hold 718 or 719 flops each in the final netlist.
 
 The chains are ordered by placement. A DLLx1 lockup latch sits wherever a chain passes from clk to ring_clk or back.
 The scan flops are SDFH cells, and a chain stitched through a QN output inverts its data there, so the pattern

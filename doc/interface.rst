@@ -189,8 +189,8 @@ load.
      - clk
      - south
      - output 4.5 ns (45% of shift)
-     - Scan chain outputs. 0 in the RTL, and driven by the last flop of each chain once the chains are stitched after
-       placement.
+     - Scan chain outputs. 0 in the RTL. Once the chains are stitched after placement, each is driven by the last
+       flop of its chain through an AND with test_mode, so it is 0 while test_mode is 0.
 
 tap_tdo is launched on the falling edge and sampled by the chip on the next rising edge. Its output delay of 18 ns
 before that rising edge leaves 2 ns from the falling edge.

@@ -1415,6 +1415,15 @@ module mildura_ldec_tb;
     @(negedge tck);
   endtask
 
+  // Data bits first to last shifted out with zeros in, leaving Shift-DR on the last
+  task automatic tap_shift_zeros(input int first, input int last, inout logic [63:0] value);
+    bit bit_out;
+    for (int i = first; i <= last; i++) begin
+      tap_step(i == last, 1'b0, bit_out);
+      value[i] = bit_out;
+    end
+  endtask
+
   task automatic tap_moves(input logic [15:0] moves, input int count);
     bit ignored;
     for (int i = 0; i < count; i++) begin
@@ -2573,24 +2582,15 @@ module mildura_ldec_tb;
     // Pause states keep the register
     tap_ir(IR_IDCODE, captured);
     tap_moves(3'b001, 3);
-    for (int i = 0; i < 8; i++) begin
-      tap_step(i == 7, 1'b0, bit_out);
-      value[i] = bit_out;
-    end
+    tap_shift_zeros(0, 7, value);
     tap_moves(4'b0100, 4);
-    for (int i = 8; i < 32; i++) begin
-      tap_step(i == 31, 1'b0, bit_out);
-      value[i] = bit_out;
-    end
+    tap_shift_zeros(8, 31, value);
     tap_moves(2'b01, 2);
     check(value[31:0] == IDCODE, $sformatf("tap: IDCODE through Pause-DR %h", value[31:0]));
 
     // Capture-DR straight to Exit1-DR and Pause-DR shifts nothing
     tap_moves(8'b01000101, 8);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 31, 1'b0, bit_out);
-      value[i] = bit_out;
-    end
+    tap_shift_zeros(0, 31, value);
     tap_moves(2'b01, 2);
     check(value[31:0] == IDCODE, $sformatf("tap: IDCODE after Capture-DR, Exit1-DR, Pause-DR %h", value[31:0]));
 
