@@ -95,3 +95,9 @@ min    = 3180
 [[goal]]
 figure = "bench_latency_max_cycles"
 max    = 96
+
+# outline frozen with the RTL: die 131.220 x 209.952 um (1.6 : 1) at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 27540
+max    = 27560
