@@ -72,7 +72,9 @@ set_output_delay {*}$ring_outside -min 0            $ring_outputs
 # tck: TAP
 # ----------------------------------------------------------------------------
 
-# tap_tdo leaves on the falling edge and is taken by the next device on the rising one
+# tap_tdo leaves on the falling edge and is taken by the next device on the rising one.
+# The instruction register and BIST_CTRL also load on the falling edge, so paths
+# between them and the rising-edge TAP flops have half a period, 20 ns.
 set tap_outside [at_mean_arrival tck]
 set tap_budget  [expr {0.45 * [get_property [get_clocks tck] period]}]
 set tap_inputs  [get_ports {tap_tms tap_tdi}]

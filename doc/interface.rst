@@ -351,13 +351,15 @@ boundary register and no SAMPLE, PRELOAD or EXTEST. Table 4 lists the instructio
 The instruction register captures 4'b0001 in Capture-IR. Every register shifts with its least significant bit
 nearest tap_tdo, so bit 0 leaves first and the bit shifted in first lands in bit 0. tap_tms and tap_tdi are sampled
 on the rising edge of tck. tap_tdo changes on the falling edge and carries the shift stage in Shift-IR and Shift-DR,
-and is 0 in every other state. The IDCODE value is 32'h14C4_4001, with the fields of Table 5.
+and is 0 in every other state.
 
-Update-IR and Update-DR take effect at the rising edge of tck that leaves the Update state, half a cycle after the
-falling edge that IEEE 1149.1 names. In Test-Logic-Reset the instruction register returns to IDCODE at each rising
-edge of tck that finds the controller there, also half a cycle after the standard's falling edge, and trst_n sets it
-at once. BIST_CTRL is cleared by trst_n only. Reaching Test-Logic-Reset through
-tap_tms leaves it unchanged, so a start and mask set before stay in force.
+Update-IR and Update-DR load the instruction register and BIST_CTRL on the falling edge of tck in the Update state,
+as IEEE 1149.1 requires. Test-Logic-Reset, whether reached by trst_n or by five rising edges of tck with tap_tms at
+1, selects IDCODE and clears BIST_CTRL. trst_n acts at once, and the path through tap_tms acts on the falling edge of
+tck in Test-Logic-Reset. A start bit cleared this way counts as seen low, so the next write of start = 1 begins a run.
+
+The IDCODE value is set by three parameters of the top, so the chip can give its own JEP106 code without a change
+to the RTL. Table 5 gives the fields and their defaults, which make 32'h14C4_4001.
 
 .. list-table:: Table 5  IDCODE
    :header-rows: 1
@@ -370,22 +372,22 @@ tap_tms leaves it unchanged, so a start and mask set before stay in force.
    * - [31:28]
      - version
      - 4'h1
-     -
+     - parameter IDCODE_VERSION
    * - [27:12]
      - part number
      - 16'h4C44
-     -
+     - parameter IDCODE_PART
    * - [11:1]
      - manufacturer
-     - 0
-     - no JEDEC code assigned
+     - 11'h000
+     - parameter IDCODE_MANUFACTURER, the JEP106 bank and code
    * - [0]
      - marker
      - 1
-     - required by IEEE 1149.1
+     - fixed, as IEEE 1149.1 requires
 
-Table 6 gives BIST_CTRL. Capture-DR loads its current value and Update-DR writes the shifted value. Its reset is
-trst_n.
+Table 6 gives BIST_CTRL. Capture-DR loads its current value and Update-DR writes the shifted value. It is reset in
+Test-Logic-Reset.
 
 .. list-table:: Table 6  BIST_CTRL
    :header-rows: 1

@@ -31,12 +31,15 @@ The names in Table 1 are used in every file of the project and in the sign-off l
    * - port prefixes
      - llr_in\_, llr_out\_, ring_in\_, ring_out\_, tap\_, scan\_
    * - parameters
-     - ENGINES = 4 (3 to 6 accepted after trial synthesis), NODE_ID = 5
+     - ENGINES = 4 (3 to 6 accepted after trial synthesis), NODE_ID = 5, IDCODE_VERSION, IDCODE_PART and
+       IDCODE_MANUFACTURER (the IDCODE fields, defaults 32'h14C4_4001)
 
 The ports, the register map and the TAP are specified in the Mildura-LDEC interface.
 
-The RTL is frozen as of commit ba08b51, the last commit that changed rtl/, together with the outline of section 12.
-A later RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
+The RTL was frozen at commit ba08b51 together with the outline of section 12. A later RTL change needs a reason from
+a report, a review or a failing test, and names it in its commit. The one change since then brings the TAP in line
+with IEEE 1149.1 (falling-edge update, Test-Logic-Reset clearing BIST_CTRL) and makes IDCODE a parameter, for the
+reasons given in the review of the interface (Mildura-LDEC design review, Table 6).
 
 2 Data path
 ===========
@@ -366,7 +369,7 @@ transfer while the logic behind it is in reset.
        dispatch.
    * - trst_n
      - The TAP goes to Test-Logic-Reset, the instruction register to IDCODE and BIST_CTRL to 0. A running BIST
-       completes.
+       completes. Five rising edges of tck with tap_tms at 1 give the same state on the next falling edge.
 
 When the resets are asserted together, each domain behaves as in Table 7 and the releases may come in any order. The
 intake opens at the first configuration transfer that lands once both clk and ring_clk logic are out of reset.
@@ -427,7 +430,8 @@ llr_in_sof and that transfer has landed, and it is dropped and counted otherwise
 the phase of the handshake, and the sector rule holds either way.
 
 Every TAP flop has an asynchronous reset driven directly by trst_n, with no release synchronizer, so the controller
-acts on the first rising edge of tck after trst_n rises. trst_n is released while tck is stopped or low, at least
+acts on the first rising edge of tck after trst_n rises. The instruction register and BIST_CTRL load on the falling
+edge of tck, in the Update states and in Test-Logic-Reset, and the other TAP flops on the rising edge. trst_n is released while tck is stopped or low, at least
 10 ns before the next rising edge of tck. The two tck-side synchronizers of BIST busy and done have no reset.
 
 The minimum reset lengths are 8 clk cycles for rst_n, 8 ring_clk cycles for ring_rst_n and 10 ns for trst_n. Table 9
@@ -596,7 +600,8 @@ masked macros only, so an unmasked macro always reports 0.
 
 The start bit of BIST_CTRL is sent to clk as a level through a two-flop synchronizer. The clk side is armed once it
 has seen the level at 0 since its own reset or since the last start, and a start fires when the level is 1, the
-detector is armed and BIST is idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. The
+detector is armed and BIST is idle. A start held at 1 across rst_n therefore never starts BIST again, while
+Test-Logic-Reset clears it, so the next write of start = 1 fires. The
 mask is not synchronized. It is sampled at the clk edge at which the start fires, which can be at the end of a run in
 progress, so it must not be rewritten while start is 1. A write that sets start from 0 to 1 may set the mask in the
 same update, because the start reaches clk through two synchronizer flops after the mask has settled.

@@ -3,8 +3,11 @@
 // ----------------------------------------------------------------------------
 
 module mildura_ldec #(
-  parameter int         ENGINES = 4,
-  parameter logic [6:0] NODE_ID = 7'd5
+  parameter int          ENGINES             = 4,
+  parameter logic [6:0]  NODE_ID             = 7'd5,
+  parameter logic [3:0]  IDCODE_VERSION      = 4'h1,
+  parameter logic [15:0] IDCODE_PART         = 16'h4C44,
+  parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -313,7 +316,10 @@ module mildura_ldec #(
   // ==========================================================================
 
   tap_controller #(
-    .MACROS (MACROS)
+    .MACROS              (MACROS),
+    .IDCODE_VERSION      (IDCODE_VERSION),
+    .IDCODE_PART         (IDCODE_PART),
+    .IDCODE_MANUFACTURER (IDCODE_MANUFACTURER)
   ) u_tap (
     .tck        (tck),
     .trst_n     (trst_n),

@@ -3,7 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module tap_controller #(
-  parameter int MACROS = 10
+  parameter int          MACROS              = 10,
+  parameter logic [3:0]  IDCODE_VERSION      = 4'h1,
+  parameter logic [15:0] IDCODE_PART         = 16'h4C44,
+  parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
   input  logic              tck,
   input  logic              trst_n,
@@ -30,7 +33,7 @@ module tap_controller #(
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_CAPTURE     = 4'b0001;
 
-  localparam logic [31:0] IDCODE = 32'h14C4_4001;
+  localparam logic [31:0] IDCODE = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
 
   // Controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'h0;
@@ -115,7 +118,8 @@ module tap_controller #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update-IR and Test-Logic-Reset act on the falling edge, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -180,8 +184,11 @@ module tap_controller #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Test-Logic-Reset clears BIST_CTRL however it is reached, as trst_n does
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      bist_control <= '0;
+    end else if (state == TEST_LOGIC_RESET) begin
       bist_control <= '0;
     end else if (state == UPDATE_DR && select_control) begin
       bist_control <= data_shift[CTRL_BITS-1:0];
