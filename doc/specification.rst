@@ -752,3 +752,86 @@ that power. Static drop is linear in current, so this is 2.4% at the workload's 
 typical corner. The macros alone give about 0.75 W/mm2 over the die at 1.25 times, and the clock pins of some
 11,800 scan flops take about 12 mW, so the drop is estimated at the first placed run before the M8 and M9 straps are sized. The
 power and IR figures rest on the abstract SRAM models and are estimates.
+
+14 Verification
+===============
+
+The testbench drives the block from its ports only and compares every output codeword with the vectors of the
+bit-exact model. It has the twelve runs of Table 16, which together take about 4 s of simulation, and the signoff
+command runs them on the RTL, on the synthesized netlist and on the final netlist.
+
+.. list-table:: Table 16  Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - workload
+     - 1,024 codewords in sectors of 16 at one per 8 cycles under configuration 0, output order, latency and the
+       throughput figure
+   * - jitter, burst
+     - gaps and bursts at the intake within the input contract, and the latency bound
+   * - overflow
+     - a full buffer, drop-until-sof and the drop counters
+   * - config
+     - list sizes 1 and 16, and ring writes during and between configuration transfers
+   * - empty
+     - chosen cases and every empty list, under three configurations
+   * - reset_alone, reset_together
+     - each reset alone, with the release moved over the ring_clk cycles, and the resets together from random
+       start states
+   * - ring
+     - the register map, read-only registers, frames for other nodes and counter snapshots
+   * - tap
+     - IDCODE, BYPASS, BIST_CTRL and BIST_STATUS scans, paused scans, Test-Logic-Reset by trst_n and by tap_tms, the
+       falling-edge update of BIST_CTRL seen at the intake with tck stopped, and a start after Test-Logic-Reset
+   * - bist
+     - March C- on every macro, idle and during traffic, and the decoder after it
+   * - bist_fault
+     - the faulty memory models: every masked macro is flagged, and a stuck valid bit in one list bank of engine 3
+       empties exactly the codewords whose list goes to that bank (7, 15, 23 and 31 after reset, 3 and 11 after
+       BIST), which checks the alternation of the list banks
+
+A unit testbench of the TAP controller (make tap-unit) checks the instruction register and BIST_CTRL at both edges
+of tck in the Update states and in Test-Logic-Reset, and reads back IDCODE from an instance with non-default
+parameters. A script beside the model proves, by enumeration, the list property behind mutant 27 below
+(python3 model/list_prefix.py, 83 s on four cores).
+
+The signoff mutants check draws 30 mutants over all modules and 20 more in control logic. The testbench catches 28
+of the 30 and 18 of the 20. Table 17 lists the four survivors with the reason that each changes no output.
+
+.. list-table:: Table 17  Surviving mutants
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - no.
+     - mutated expression
+     - reason
+   * - 24
+     - rtl/engine.sv line 83, bit 4 of g_engine[3].u_engine.start_countdown inverted at the register output
+     - The countdown's one functional use is to load the second copy of the codeword's tags at count 16. With bit 4
+       inverted the count still reaches 16 exactly 16 cycles and 0 exactly 32 cycles after every start. The load
+       differs only during reset and on the first edge after it, and the next start's load replaces that copy before
+       any list is written. Argued, not proved.
+   * - 27
+     - rtl/list_store.sv line 85, g_engine[1].u_engine.u_list_store.shadow[426] stuck at 0
+     - The mutant clears metric bit 6 of list entries 13 to 15. The combiner takes each position's metrics from the
+       first used entry with each bit value, and in every list that entry is at index 8 or lower, so LIST_SIZE 9 to
+       16 give identical outputs. A list of more than nine entries needs all five LRPs in one parity class, and
+       model/list_prefix.py checks every such list (1,251,012 lists over the 20,349 magnitude tuples and 42 metric
+       orders per pattern set) with no difference. Proved by enumeration on the model.
+   * - 99
+     - rtl/list_store.sv line 112, bit 1 of the reset value of read_count inverted (2 in place of 0)
+     - read_count is set to 0 on the edge that starts every list read. Between reads it reaches only the list banks'
+       address pins while their chip enable is low, and an index register that the combiner reads only when
+       read_slot is 1. Argued, not proved.
+   * - 102
+     - rtl/list_store.sv line 136, the reset value of read_issued stuck at 1
+     - The mutant adds one read_slot pulse on the first edge after a reset. After a reset of two or more edges at the
+       logic that pulse carries entry index 0, so it can only start a list that the next real list overwrites. Only
+       a reset of exactly one edge landing on the edge that issues entry 15 gives an extra output beat. With
+       test_mode at 0 the synchronizer stretches any rst_n pulse to two edges or more, and with test_mode at 1 this
+       takes a pulse shorter than the 8 clk cycles of section 8. Argued, not proved.
+
+Coverage of the twelve runs is 99.7% of lines and 99.7% of branches. The one branch not reached is the default state
+of the BIST sequencer, which no input reaches.

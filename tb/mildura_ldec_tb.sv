@@ -49,8 +49,13 @@ module mildura_ldec_tb;
   localparam logic [3:0] IR_CAPTURE     = 4'b0001;
   localparam logic [9:0] ALL_MACROS     = 10'h3FF;
 
-  // Memory models with data bit 0 stuck at 1 in the fault run: both buffer banks and every list bank
+  // Memory models with data bit 0 stuck at 1 in the fault run: both buffer banks and every list bank.
+  // List bank 1 of engine 3 also has its valid bit stuck at 0.
   localparam string      FAULT_LIST     = "u_buffer,u_list_store";
+  localparam string      BANK_FAULT     = "engine[3].u_engine.u_list_store.u_list1";
+  localparam int         ENGINES        = 4;
+  localparam int         FAULT_ENGINE   = 3;
+  localparam int         FAULT_BANK     = 1;
 
   localparam int TAP_RESET      = 0;
   localparam int TAP_IDLE       = 1;
@@ -367,7 +372,8 @@ module mildura_ldec_tb;
     return !even && !odd;
   endfunction
 
-  function automatic logic [147:0] decode_model(logic [119:0] llrs, config_t setting);
+  function automatic logic [147:0] decode_model(logic [119:0] llrs, config_t setting, bit pattern0_stuck = 1'b0,
+                                                bit valid_cleared = 1'b0);
     int           magnitude   [24];
     int           position    [5];
     logic [23:0]  list_word   [16];
@@ -440,6 +446,16 @@ module mildura_ldec_tb;
       end
     end
 
+    // List words as a faulty bank returns them
+    if (pattern0_stuck) begin
+      for (int e = 0; e < 16; e++) begin
+        list_word[e][0] = 1'b1;
+      end
+    end
+    if (valid_cleared) begin
+      kept = 0;
+    end
+
     // Combiner
     used = kept < int'(setting.list_size) ? kept : int'(setting.list_size);
     if (used == 0) begin
@@ -495,6 +511,17 @@ module mildura_ldec_tb;
       model_cache[key] = decode_model(codeword_mem[index], setting);
     end
     return model_cache[key];
+  endfunction
+
+  // In the fault run every codeword is read back from the buffer with bit 0 at 1, and every list word too
+  bit memory_faults = 1'b0;
+  bit cleared_lists [int];
+
+  function automatic logic [147:0] expected_entry(entry_t entry, config_t setting);
+    if (!memory_faults) begin
+      return expected_value(entry.index, setting);
+    end
+    return decode_model(codeword_mem[entry.index] | 120'd1, setting, 1'b1, cleared_lists.exists(entry.serial));
   endfunction
 
   function automatic string describe(config_t setting);
@@ -752,7 +779,7 @@ module mildura_ldec_tb;
       if (settings[j].written > $realtime) begin
         break;
       end
-      if (expected_value(entry.index, settings[j].value) == observed) begin
+      if (expected_entry(entry, settings[j].value) == observed) begin
         return j;
       end
     end
@@ -767,7 +794,7 @@ module mildura_ldec_tb;
     end
     fail($sformatf("output beat matches no waiting codeword. Next codeword %0d (line %0d, sof %0d, input cycle %0d): observed sof %0d %h, expected %h under %s (floor %s)",
                    pending[0].serial, pending[0].index, pending[0].sof, pending[0].cycle, llr_out_sof, observed,
-                   expected_value(pending[0].index, settings[setting_in_use].value), describe(settings[setting_in_use].value),
+                   expected_entry(pending[0], settings[setting_in_use].value), describe(settings[setting_in_use].value),
                    describe(settings[setting_floor(pending[0].time_ns)].value)));
   endfunction
 
@@ -1362,10 +1389,12 @@ module mildura_ldec_tb;
   // TAP
   // ==========================================================================
 
-  int         tap_state   = TAP_RESET;
-  logic [3:0] tap_ir_now  = IR_IDCODE;
-  bit         tap_judging = 1'b0;
-  real        tck_fall    = -1.0;
+  int          tap_state       = TAP_RESET;
+  logic [3:0]  tap_ir_now      = IR_IDCODE;
+  logic [10:0] tap_control_now = '0;
+  bit          tap_judging     = 1'b0;
+  real         tck_fall        = -1.0;
+  int          tck_rises       = 0;
 
   function automatic int tap_next(int state, bit tms);
     case (state)
@@ -1392,6 +1421,10 @@ module mildura_ldec_tb;
     tck_fall = $realtime;
   end
 
+  always @(posedge tck) begin
+    tck_rises++;
+  end
+
   always @(tap_tdo) begin
     if (tap_judging && trst_n === 1'b1 && $realtime != tck_fall) begin
       fail("tap_tdo changed away from a falling tck edge");
@@ -1410,7 +1443,8 @@ module mildura_ldec_tb;
     end
     tap_state = tap_next(tap_state, tms);
     if (tap_state == TAP_RESET) begin
-      tap_ir_now = IR_IDCODE;
+      tap_ir_now      = IR_IDCODE;
+      tap_control_now = '0;
     end
     @(negedge tck);
   endtask
@@ -1469,6 +1503,11 @@ module mildura_ldec_tb;
       data_out[i] = bit_out;
     end
     tap_moves(2'b01, 2);
+    if (tap_ir_now == IR_BIST_CTRL) begin
+      for (int i = 0; i < length; i++) begin
+        tap_control_now = {data_in[i], tap_control_now[10:1]};
+      end
+    end
   endtask
 
   // Instruction scan that rests in Pause-IR before bit split; with split 4 it leaves through Exit2-IR to Update-IR
@@ -1508,11 +1547,15 @@ module mildura_ldec_tb;
     check(value[31:0] == IDCODE, $sformatf("%s: IDCODE read %h", label, value[31:0]));
   endtask
 
+  // Every write also reads the old value back against the register model
   task automatic bist_control(input logic [9:0] mask, input bit start, output logic [10:0] previous);
     logic [63:0] value;
+    logic [10:0] expected;
     tap_load(IR_BIST_CTRL);
+    expected = tap_control_now;
     tap_dr(11, {53'b0, mask, start}, value);
     previous = value[10:0];
+    check(previous == expected, $sformatf("BIST_CTRL read %b, expected %b", previous, expected));
   endtask
 
   task automatic bist_status(output logic [11:0] status);
@@ -1522,13 +1565,10 @@ module mildura_ldec_tb;
     status = value[11:0];
   endtask
 
-  // Start BIST and wait for done
-  task automatic bist_run(input logic [9:0] mask, input logic [9:0] expected_fail, input string label,
-                          output logic [11:0] status);
-    logic [10:0] previous;
-    bit          busy_seen;
-    bist_control(mask, 1'b0, previous);
-    bist_control(mask, 1'b1, previous);
+  // Wait for done after a start
+  task automatic bist_wait(input logic [9:0] mask, input logic [9:0] expected_fail, input string label,
+                           output logic [11:0] status);
+    bit busy_seen;
     busy_seen = 1'b0;
     for (int poll = 0; poll < 40; poll++) begin
       bist_status(status);
@@ -1543,6 +1583,14 @@ module mildura_ldec_tb;
     check(status[1] && !status[0], $sformatf("%s: BIST did not finish (status %b)", label, status));
     check(status[11:2] == expected_fail, $sformatf("%s: fail mask %b, expected %b", label, status[11:2], expected_fail));
     $display("%s: mask %b, status busy %b done %b fail %b", label, mask, status[0], status[1], status[11:2]);
+  endtask
+
+  task automatic bist_run(input logic [9:0] mask, input logic [9:0] expected_fail, input string label,
+                          output logic [11:0] status);
+    logic [10:0] previous;
+    bist_control(mask, 1'b0, previous);
+    bist_control(mask, 1'b1, previous);
+    bist_wait(mask, expected_fail, label, status);
   endtask
 
   // ==========================================================================
@@ -1574,12 +1622,13 @@ module mildura_ldec_tb;
   endtask
 
   task automatic pulse_trst_n(real width);
-    trst_n    = 1'b0;
-    tap_tms   = 1'b1;
-    tap_state = TAP_RESET;
-    tap_ir_now = IR_IDCODE;
+    trst_n          = 1'b0;
+    tap_tms         = 1'b1;
+    tap_state       = TAP_RESET;
+    tap_ir_now      = IR_IDCODE;
+    tap_control_now = '0;
     #(width);
-    trst_n    = 1'b1;
+    trst_n          = 1'b1;
   endtask
 
   task automatic startup();
@@ -2623,7 +2672,74 @@ module mildura_ldec_tb;
     $display("tap: trst_n with tck stopped, TMS 0,1,1,0,0 to Shift-IR, IR capture 0001, IDCODE %h, BYPASS and %0d codes as BYPASS",
              IDCODE, codes - 1);
     $display("tap: captures straight to Exit1, paused instruction scans in both directions out of Exit2-IR");
+
+    tap_reset_clears_control();
+    tap_update_on_falling_edge();
     quiet_tail();
+  endtask
+
+  // Test-Logic-Reset reached through tap_tms clears BIST_CTRL. The start it clears counts as seen low, so a
+  // single write of start 1, in the scan that reads the cleared register back, fires a new run.
+  task automatic tap_reset_clears_control();
+    logic [10:0] previous;
+    logic [11:0] status;
+    bist_run(10'h0F3, 10'b0, "tap run before Test-Logic-Reset", status);
+    tap_moves(5'b11111, 5);
+    check(tap_state == TAP_RESET, "tap: five TMS 1 did not reach Test-Logic-Reset");
+    bist_control(10'h30C, 1'b1, previous);
+    check(previous == 11'b0, $sformatf("tap: BIST_CTRL %b after five TMS 1 without trst_n, expected 0", previous));
+    bist_wait(10'h30C, 10'b0, "tap run started once after Test-Logic-Reset", status);
+  endtask
+
+  // Update-DR writes BIST_CTRL on the falling edge of tck. tck stops low right after that edge, and the
+  // start must still close the intake and run BIST to its end before tck rises again.
+  task automatic tap_update_on_falling_edge();
+    logic [10:0] previous;
+    logic [10:0] control;
+    logic [11:0] status;
+    bit          bit_out;
+    int          rises;
+    longint      outputs;
+    longint      dropped;
+    control = {10'h0C0, 1'b1};
+    bist_control(10'h30C, 1'b0, previous);
+    tap_moves(3'b001, 3);
+    for (int i = 0; i < 11; i++) begin
+      tap_step(i == 10, control[i], bit_out);
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tck_hold        = 1'b1;
+    rises           = tck_rises;
+    tap_control_now = control;
+    check(tap_state == TAP_UPDATE_DR, $sformatf("tap: state %0d where Update-DR was expected", tap_state));
+
+    // A sector start 20 clk cycles after the falling edge finds the intake closed
+    wait_clk(20);
+    permit_drops($realtime, NEVER);
+    outputs = bench_outputs;
+    dropped = bench_dropped;
+    queue_codeword(decoded_indices[0], 1'b1, 0);
+    wait_clk(150);
+    check(bench_outputs == outputs && pending.size() == 1,
+          "tap: a codeword sent after the falling edge in Update-DR that set start was decoded; the intake stayed open");
+    settle();
+
+    // The run ends with tck still stopped, and the intake takes the next sector
+    wait_clk(3500);
+    drop_until[drop_until.size() - 1] = $realtime;
+    queue_codeword(decoded_indices[1], 1'b1, LATENCY_LIMIT);
+    wait_clk(LATENCY_LIMIT + 50);
+    check(bench_outputs == outputs + 1 && bench_dropped == dropped + 1,
+          $sformatf("tap: %0d decoded and %0d dropped with tck stopped, expected 1 and 1", bench_outputs - outputs,
+                    bench_dropped - dropped));
+    check(tck_rises == rises, "tap: tck rose while it was held low");
+    check_counters_exact("tap update on the falling edge");
+
+    tck_hold = 1'b0;
+    tap_step(1'b0, 1'b0, bit_out);
+    bist_status(status);
+    check(status == 12'b10, $sformatf("tap: BIST_STATUS %b after the run started with tck stopped", status));
+    $display("tap: five TMS 1 cleared BIST_CTRL and one write of start 1 ran BIST; start set on the falling edge in Update-DR closed the intake and BIST ran with tck stopped");
   endtask
 
   task automatic test_bist();
@@ -2690,20 +2806,72 @@ module mildura_ldec_tb;
     quiet_tail();
   endtask
 
+  // Codeword k after a reset or a BIST run goes to engine k mod 4, and an engine's list bank is bit 0 of its
+  // start count, which a BIST run keeps. Every list of the faulty bank reads back with no valid entry, so
+  // only every second codeword of that engine leaves empty.
+  task automatic bank_fault_traffic(string label, int count, int engine_starts);
+    int     base;
+    int     cleared;
+    int     seen;
+    longint accepted;
+    string  serials;
+    base     = serial_next;
+    accepted = bench_accepted;
+    cleared  = 0;
+    serials  = "";
+    for (int k = 0; k < count; k++) begin
+      if (k % ENGINES == FAULT_ENGINE && (engine_starts + k / ENGINES) % 2 == FAULT_BANK) begin
+        cleared_lists[base + k] = 1'b1;
+        cleared++;
+        serials = {serials, $sformatf(" %0d", k)};
+      end
+    end
+    set_traffic(8, 8, 16, 16, POOL_DECODED, LATENCY_LIMIT);
+    send_traffic(count);
+    drain(2000);
+    settle();
+    seen = 0;
+    for (int k = 0; k < count; k++) begin
+      if (cleared_lists.exists(base + k) && latency_of.exists(base + k)) begin
+        seen++;
+      end
+    end
+    check(bench_accepted - accepted == count && bench_dropped == 0,
+          $sformatf("%s: %0d of %0d codewords decoded, %0d dropped", label, bench_accepted - accepted, count,
+                    bench_dropped));
+    check(cleared > 0 && seen == cleared, $sformatf("%s: %0d of %0d lists from the faulty bank seen", label, seen,
+                                                    cleared));
+    $display("%s: %0d codewords, engine %0d from start %0d; empty as expected from list bank %0d:%s", label, count,
+             FAULT_ENGINE, engine_starts, FAULT_BANK, serials);
+  endtask
+
   task automatic test_bist_fault();
     string       fault;
+    string       bank;
     logic [11:0] status;
     if (!$value$plusargs("bist_fault=%s", fault)) begin
       fault = "";
     end
+    if (!$value$plusargs("bank_fault=%s", bank)) begin
+      bank = "";
+    end
     check(fault == FAULT_LIST, $sformatf("bist_fault: run with +bist_fault=%s, not '%s'", FAULT_LIST, fault));
+    check(bank == BANK_FAULT, $sformatf("bist_fault: run with +bank_fault=%s, not '%s'", BANK_FAULT, bank));
     startup();
+    memory_faults = 1'b1;
+
+    // Engine 3 takes codewords 3, 7 to 35 as its starts 0 to 8
+    bank_fault_traffic("bist_fault list banks after reset", 38, 0);
 
     // Every macro holds a fault, so exactly the tested macros must fail
     bist_run(ALL_MACROS, ALL_MACROS, "bist_fault all macros", status);
     bist_run(10'h155, 10'h155, "bist_fault even macros", status);
     bist_run(10'h2AA, 10'h2AA, "bist_fault odd macros", status);
     bist_run(10'h002, 10'h002, "bist_fault macro 1 alone", status);
+
+    // The dispatch order restarts at engine 0, and engine 3 goes on from start 9
+    bank_fault_traffic("bist_fault list banks after BIST", 16, 9);
+    check_counters_exact("bist_fault");
     quiet_tail();
   endtask
 

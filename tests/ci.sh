@@ -56,6 +56,7 @@ done
 
 step bench   signoff_step build/ci/bench.log   --only lock,design,bench,coverage --out build/signoff/ci_bench
 step mutants signoff_step build/ci/mutants.log --only mutants --out build/signoff/ci_mutants
+step tap-unit make tap-unit
 
 # ----------------------------------------------------------------------------
 # Flow through placement

@@ -24,36 +24,49 @@ module fakeram7_256x34 (
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
   reg            stuck_bit0;
+  reg            stuck_bit32;
+  reg [BITS-1:0] written;
   string         fault_list;
-  string         fault_name;
   string         instance_name;
-  integer        first;
   integer        i;
-  integer        j;
 
-  // Fault injection: +bist_fault=<text>[,<text>...] makes bit 0 stick at 1 in every instance whose path
-  // contains one of the texts
-  initial begin
-    stuck_bit0    = 1'b0;
-    instance_name = $sformatf("%m");
-    if ($value$plusargs("bist_fault=%s", fault_list)) begin
-      first = 0;
-      for (i = 0; i <= fault_list.len(); i = i + 1) begin
-        if (i == fault_list.len() || fault_list[i] == ",") begin
-          if (i > first) begin
-            fault_name = fault_list.substr(first, i - 1);
-            for (j = 0; j + fault_name.len() <= instance_name.len(); j = j + 1) begin
-              if (instance_name.substr(j, j + fault_name.len() - 1) == fault_name) begin
-                stuck_bit0 = 1'b1;
-              end
+  // Fault injection: +bist_fault=<text>[,<text>...] makes bit 0 stick at 1, and +bank_fault=<text>[,<text>...]
+  // bit 32 (a list entry's valid bit) stick at 0, in every instance whose path contains one of the texts
+  function automatic bit named(string list);
+    string name;
+    int    start;
+    named = 1'b0;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > start) begin
+          name = list.substr(start, k - 1);
+          for (int m = 0; m + name.len() <= instance_name.len(); m++) begin
+            if (instance_name.substr(m, m + name.len() - 1) == name) begin
+              named = 1'b1;
             end
           end
-          first = i + 1;
         end
+        start = k + 1;
       end
-      if (stuck_bit0) begin
-        $display("%m: bit 0 stuck at 1 on write");
-      end
+    end
+  endfunction
+
+  initial begin
+    stuck_bit0    = 1'b0;
+    stuck_bit32   = 1'b0;
+    instance_name = $sformatf("%m");
+    if ($value$plusargs("bist_fault=%s", fault_list)) begin
+      stuck_bit0 = named(fault_list);
+    end
+    if ($value$plusargs("bank_fault=%s", fault_list)) begin
+      stuck_bit32 = named(fault_list);
+    end
+    if (stuck_bit0) begin
+      $display("%m: bit 0 stuck at 1 on write");
+    end
+    if (stuck_bit32) begin
+      $display("%m: bit 32 stuck at 0 on write");
     end
   end
 
@@ -65,7 +78,10 @@ module fakeram7_256x34 (
           mem[i] <= {BITS{1'bx}};
         end
       end else if (we_in) begin
-        mem[addr_in] <= stuck_bit0 ? (wd_in | {{(BITS-1){1'b0}}, 1'b1}) : wd_in;
+        written     = wd_in;
+        written[0]  = written[0] | stuck_bit0;
+        written[32] = written[32] & !stuck_bit32;
+        mem[addr_in] <= written;
       end
       rd_out <= mem[addr_in];
     end else begin
