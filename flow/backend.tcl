@@ -42,12 +42,13 @@ proc corner_libs {corner} {
 
 # Clock wires are estimated as M5, where the tree mostly runs. The platform's
 # estimate assumes a far more resistive layer and makes the tree deep and late.
-set clock_wire_layer   M5
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_um   30
-set clock_max_slew_ps  70
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size  20
+set clock_cluster_um    30
+set clock_max_slew_ps   70
+set clock_leaf_reach_um 60
 
 # Registers on port paths sit within this of their clock's mean arrival
 set port_skew_ps 30
@@ -56,8 +57,12 @@ set port_skew_ps 30
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set setup_margin_ps 10
-set hold_margin_ps  15
+set setup_margin_ps       10
+set hold_margin_ps        15
+
+# Legalization, detailed routing and extraction took up to 11 ps of fast-corner
+# hold from what global route estimated (run 07), so the last repair keeps more
+set route_hold_margin_ps  25
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -95,6 +95,59 @@ foreach entry $sram_pins {
               [$parent_net getName] [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
 }
 
+# ----------------------------------------------------------------------------
+# Leaves far from their parent
+# ----------------------------------------------------------------------------
+
+# The builder hung some leaves up to 96 um from their parent buffer. Such a
+# wire reached the leaf with over 100 ps of slew and made the registers at the
+# north-east corner, the LLR output flops among them, 37 ps later than the
+# mean arrival. Each such leaf is fed from the nearest parent of its tree.
+proc centre_gap_um {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax])
+           + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set leaves  {}
+set parents {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lappend leaves [list $inst [$driver getInst]]
+    dict set parents [[$driver getInst] getName] [$driver getInst]
+}
+
+foreach entry $leaves {
+    lassign $entry leaf parent
+    set gap [centre_gap_um $leaf $parent]
+    if {$gap <= $clock_leaf_reach_um} {
+        continue
+    }
+    set tree    [regsub {^clkbuf_leaf_[0-9]+_} [$leaf getName] {}]
+    set nearest $parent
+    set best    $gap
+    dict for {name candidate} $parents {
+        if {[string match *_$tree $name] && [centre_gap_um $leaf $candidate] < $best} {
+            set nearest $candidate
+            set best    [centre_gap_um $leaf $candidate]
+        }
+    }
+    if {$nearest ne $parent} {
+        set pin [$leaf findITerm A]
+        $pin disconnect
+        $pin connect [[$nearest findITerm Y] getNet]
+        puts [format "cts: %s fed from %s at %.1f um, was %s at %.1f um" \
+                  [$leaf getName] [$nearest getName] $best [$parent getName] $gap]
+    }
+}
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
