@@ -57,14 +57,23 @@ $(FLOW_LIBS):
 synth: $(FLOW_BUILD)/synth.v
 synth-engine: $(FLOW_BUILD)/engine/synth.v
 
-$(FLOW_BUILD)/synth.stamp: $(FLOW_RTL) flow/synth.tcl flow/common.tcl FORCE
+# Top parameters for the chip's own build, such as its IDCODE:
+# make backend SYNTH_PARAMETERS="IDCODE_MANUFACTURER=11'h0A5"
+SYNTH_PARAMETERS ?=
+
+$(FLOW_BUILD)/synth_parameters.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(SYNTH_PARAMETERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/synth.stamp: $(FLOW_RTL) flow/synth.tcl flow/common.tcl $(FLOW_BUILD)/synth_parameters.txt FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp | $(FLOW_LIBS)
 	@echo "flow: synth"
 	@start=$$(date +%s); \
 	SYNTH_TOP=mildura_ldec SYNTH_FILES="$(FLOW_RTL)" SYNTH_NETLIST=$@.tmp \
-	SYNTH_REPORT=$(FLOW_BUILD)/synth_stat.txt \
+	SYNTH_REPORT=$(FLOW_BUILD)/synth_stat.txt SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(YOSYS) -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl && mv $@.tmp $@; \
 	status=$$?; echo "flow: synth took $$(( $$(date +%s) - start )) s"; exit $$status
 

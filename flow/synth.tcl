@@ -19,7 +19,14 @@ foreach lib [concat $slow_libs $macro_libs] {
     read_liberty -lib -overwrite -setattr liberty_cell $lib
 }
 
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$sources
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -G $parameter
+    }
+}
+
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$parameters {*}$sources
 hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
