@@ -19,6 +19,8 @@ export TMPDIR ?= /tmp
 -include tests/netlist/netlist.mk
 -include tests/reset_x/reset_x.mk
 -include tests/targets/targets.mk
+-include tests/tap/tap.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

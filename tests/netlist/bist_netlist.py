@@ -15,6 +15,10 @@ from scan_shift import HERE, ROOT, build, prepare
 
 FAULT_MACRO = "u_buffer.u_bank1"
 
+# Macros in the order of the fail mask bits
+MACROS = ["u_buffer.u_bank0", "u_buffer.u_bank1"] + [
+    f"g_engine[{engine}].u_engine.u_list_store.u_list{bank}" for engine in range(4) for bank in range(2)]
+
 # Name, plusargs, expected fail mask (macro 1 is buffer bank 1)
 RUNS = [
     ("no_fault",  [],                                0b0000000000),
@@ -23,7 +27,7 @@ RUNS = [
 
 
 def run_bist(binary, work, name, plusargs, expected, seed):
-    """One BIST run; True when the bench passes with the expected fail mask."""
+    """One BIST run: True when the bench passes with the expected fail mask, and the fail mask read."""
     command = [str(binary), f"+expect_fail={expected:03x}", "+verilator+rand+reset+2",
                f"+verilator+seed+{seed}"] + plusargs
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
@@ -57,7 +61,26 @@ def run_bist(binary, work, name, plusargs, expected, seed):
     for problem in problems:
         print(f"bist_netlist: FAIL {name}: {problem}")
     print(f"bist_netlist: run {name} {'PASS' if not problems else 'FAIL'}")
-    return not problems
+    return not problems, None if final is None else int(final.group(1), 16) >> 2
+
+
+def write_result(path, outcomes):
+    """Per macro: its fail bit in each run and its verdict, then the injected fault and whether it was flagged."""
+    names = [name for name, _, _ in RUNS]
+    lines = ["# Memory BIST (March C-) of the final netlist through the TAP; fail bit per run",
+             f"# bit  {'macro':46s}  {'  '.join(f'{name:9s}' for name in names)}  result"]
+    for bit, macro in enumerate(MACROS):
+        bits = [None if mask is None else mask >> bit & 1 for _, mask in outcomes]
+        wanted = [expected >> bit & 1 for _, _, expected in RUNS]
+        marks = "  ".join(f"{'unread' if value is None else ('fail' if value else 'pass'):9s}" for value in bits)
+        lines.append(f"{bit:5d}  {macro:46s}  {marks}  {'PASS' if bits == wanted else 'FAIL'}")
+    fault_mask = outcomes[names.index("one_fault")][1]
+    flagged = fault_mask is not None and fault_mask >> MACROS.index(FAULT_MACRO) & 1
+    lines.append(f"# injected fault: {FAULT_MACRO} in run one_fault, {'flagged' if flagged else 'not flagged'}")
+    lines.append(f"# result {'PASS' if all(passed for passed, _ in outcomes) else 'FAIL'}")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+    print(f"bist_netlist: wrote {path}")
 
 
 def main():
@@ -66,14 +89,27 @@ def main():
     parser.add_argument("--netlist", help="netlist to simulate in place of the database's")
     parser.add_argument("--work", default="build/netlist/bist", help="scratch folder")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
+    parser.add_argument("--result", help="text result of every macro")
     arguments = parser.parse_args()
 
     os.chdir(ROOT)
     work = Path(arguments.work)
-    netlist_file, simulated, _ = prepare(arguments, work)
+
+    # A result of an earlier run never outlives a failed one
+    result = Path(arguments.result) if arguments.result else None
+    if result:
+        result.unlink(missing_ok=True)
+
+    netlist_file, simulated, structure = prepare(arguments, work)
+    missing = [macro for macro in MACROS if f"{macro}.u_macro" not in structure.cells]
+    if missing:
+        sys.exit(f"bist_netlist: no macro {', '.join(missing)} in {netlist_file}")
     binary = build(HERE / "bist_netlist_tb.sv", "bist_netlist_tb", simulated, work)
 
-    passed = [run_bist(binary, work, name, plusargs, expected, arguments.seed) for name, plusargs, expected in RUNS]
+    outcomes = [run_bist(binary, work, name, plusargs, expected, arguments.seed) for name, plusargs, expected in RUNS]
+    passed = [run_passed for run_passed, _ in outcomes]
+    if result:
+        write_result(result, outcomes)
     verdict = "PASS" if all(passed) else "FAIL"
     print(f"bist_netlist: {verdict} on {netlist_file}, {sum(passed)} of {len(passed)} runs as expected")
     return 0 if all(passed) else 1

@@ -346,6 +346,25 @@ def describe(index, words, observed):
     return "scan_out follows scan_in at no delay"
 
 
+def write_result(path, chains, results, problems, failed, cycles):
+    """Per chain: flop count, first and last flop and verdict, as a text table."""
+    rows = []
+    for index in range(CHAINS):
+        flops = [name for kind, name in chains[index]["elements"] if kind == "flop"]
+        mismatches = results[index][1]
+        broken = any(problem.startswith(f"chain {index}:") for problem in problems)
+        verdict = "PASS" if mismatches == 0 and not broken else "FAIL"
+        rows.append(f"{index:7d}  {len(flops):5d}  {mismatches:10d}  {verdict:6s}  "
+                    f"{flops[0] if flops else '-'}  {flops[-1] if flops else '-'}")
+    lines = [f"# Scan shift of the final netlist, {cycles} shift cycles at 10 ns; first_flop is next to scan_in",
+             "# chain  flops  mismatches  result  first_flop  last_flop"] + rows
+    lines += [f"# problem: {problem}" for problem in problems]
+    lines.append(f"# result {'FAIL' if failed else 'PASS'}")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+    print(f"scan_shift: wrote {path}")
+
+
 def read_observed(path):
     words = []
     for line in Path(path).read_text().split():
@@ -364,10 +383,17 @@ def main():
     parser.add_argument("--chains", default="build/flow/scan_chains.txt", help="chain list")
     parser.add_argument("--work", default="build/netlist/scan", help="scratch folder")
     parser.add_argument("--seed", type=int, default=1, help="seed of the pattern")
+    parser.add_argument("--result", help="text result of every chain")
     arguments = parser.parse_args()
 
     os.chdir(ROOT)
     work = Path(arguments.work)
+
+    # A result of an earlier run never outlives a failed one
+    result = Path(arguments.result) if arguments.result else None
+    if result:
+        result.unlink(missing_ok=True)
+
     netlist_file, simulated, structure = prepare(arguments, work)
     chains = read_chain_list(arguments.chains)
 
@@ -406,6 +432,8 @@ def main():
             line += f"  (first at bit {first}; {note})"
         print(line)
 
+    if result:
+        write_result(result, chains, results, problems, failed, len(words))
     print(f"scan_shift: {'FAIL' if failed else 'PASS'} on {netlist_file}, {len(words)} shift cycles at 10 ns")
     return 1 if failed else 0
 
