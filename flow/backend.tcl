@@ -57,12 +57,15 @@ set port_skew_ps 30
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set setup_margin_ps       10
-set hold_margin_ps        15
+set setup_margin_ps             10
+set hold_margin_ps              15
 
 # Legalization, detailed routing and extraction took up to 11 ps of fast-corner
-# hold from what global route estimated (run 07), so the last repair keeps more
-set route_hold_margin_ps  25
+# hold from what global route estimated (run 07), so the last repair adds more
+# where setup can spare it. Without that bound the LLR input paths gave their
+# setup slack to hold buffers, down to +11 ps at SS.
+set route_hold_margin_ps        25
+set route_hold_setup_margin_ps  40
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -39,7 +39,8 @@ puts [slack_line "global route"]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_hold_setup_margin_ps
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
