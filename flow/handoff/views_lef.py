@@ -78,6 +78,14 @@ text = re.sub(r"  PIN (VDD|VSS)\n.*?  END \1\n", "", text, flags=re.S)
 if "\n  OBS\n" not in text:
     sys.exit("views_lef: the abstract has no obstructions")
 text = text.replace("\n  OBS\n", "\n" + "".join(pins) + "  OBS\n", 1)
+
+# The tool's obstructions end at the last shape, 2.26 um short of the north
+# edge; each covers the whole die instead, so the chip routes nothing over it
+die = block.getDieArea()
+head, obstructions = text.split("\n  OBS\n", 1)
+obstructions = re.sub(r"RECT\s+[-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+ ;",
+                      f"RECT 0 0 {die.xMax() / dbu:.3f} {die.yMax() / dbu:.3f} ;", obstructions)
+text = head + "\n  OBS\n" + obstructions
 with open(target, "w") as handle:
     handle.write(text)
 print(f"views_lef: wrote {target}")
