@@ -109,14 +109,14 @@ runs/.
      - medium
      - The clock tree balances both edges' port registers to the mean.
      - Signoff clocks at the first routed run.
-     - covered by signoff clocks (run 07, port skew 19.4 ps)
+     - covered by signoff clocks (run 08, port skew 20.7 ps)
    * - 12
      - Every fakeram input needs about 50 ps of hold at every corner, so the 628 macro inputs need some 3,000 hold
        buffers.
      - low
      - The channels in front of the macro pin edges leave room for them.
      - Placed utilization in flow/check_targets.py, and hold at the first routed run.
-     - covered by signoff slack (run 07, hold +4.2 ps at FF)
+     - covered by signoff slack (run 08, hold +13.9 ps at FF)
 
 The same review raised the lesser points of Table 2 without working them through. Each has a fix or a stated
 outcome.
@@ -308,3 +308,58 @@ the specification, section 11 or 12, states it.
      - Each chain reaches scan_out through an AND with test_mode.
      - tests/reset_x on the final netlist; the scan shift simulation passes through the gate
      - covered by tests/reset_x and the scan shift simulation (run 07)
+
+5 Review of the interface before hand-off
+=========================================
+
+The signed-off design of run 07 was read against IEEE 1149.1 and against its own records before hand-off. Table 6
+lists what that reading found. The TAP fixes are the one RTL change after the freeze.
+
+.. list-table:: Table 6  Findings of the hand-off review
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - H1
+     - A board without trst_n takes the TAP to Test-Logic-Reset with tap_tms, and BIST_CTRL keeps its start and
+       mask, so the test logic cannot be returned to its reset state.
+     - medium
+     - Test-Logic-Reset clears BIST_CTRL however it is reached. A start cleared this way counts as seen low.
+     - test=tap, TAP unit testbench
+     - covered by test=tap
+   * - H2
+     - Update-IR and Update-DR loaded their registers on the rising edge that leaves the Update state, half a cycle
+       after the falling edge that IEEE 1149.1 names, so a standard-conformance test fails.
+     - medium
+     - The instruction register and BIST_CTRL load on the falling edge of tck. Their paths to and from the
+       rising-edge flops have half of the 40 ns period.
+     - test=tap, TAP unit testbench
+     - covered by test=tap
+   * - H3
+     - The IDCODE value was a constant, so a chip with its own JEP106 code had to edit the RTL.
+     - low
+     - Version, part number and manufacturer are parameters of the top, with the old value as default.
+     - TAP unit testbench with non-default parameters
+     - covered by the TAP unit testbench
+   * - H4
+     - Hold slack at FF was +4.2 ps in run 07, on a scan path from a combiner flop to the next flop's SI. Global
+       route estimated it at over 15 ps, and legalization, detailed routing and extraction took the rest.
+     - low
+     - The hold repair at global route keeps 15 ps everywhere and adds up to 25 ps where setup keeps 40 ps. Without
+       that bound the LLR input paths gave their setup slack to hold buffers (+13.7 ps at SS in the first build).
+     - signoff slack
+     - covered by signoff slack (run 08, +13.9 ps at FF, +37.5 ps setup at SS)
+   * - H5
+     - After the TAP change the tree builder hung some leaves up to 96 um from their parent buffer, and the LLR
+       output flops at the north-east corner came 37 ps after the mean arrival of clk at the tree stage, over the
+       30 ps target (signoff bar 47.2 ps).
+     - medium
+     - A leaf more than 60 um from its parent is fed from the nearest parent of its tree. At the tree stage the port
+       registers then lie within 27.0 ps of the mean, and clk skew falls from 68.5 to 50.9 ps at SS.
+     - signoff clocks
+     - covered by signoff clocks (run 08, 20.7 ps at SS)

@@ -2,28 +2,189 @@
 Mildura-LDEC integration notes
 ================================
 
+Mildura-LDEC is a soft-output list decoder that the chip takes as a flat hard macro in ASAP7, 131.220 x 209.952 um.
+It receives LLRs from the detector on its west edge and returns extrinsic LLRs to the LDPC decoder on its east edge.
+The register ring, the TAP, scan, clocks and resets reach it on its south edge, and its supplies come from bumps
+placed over it. The ports, the register map and the TAP registers are specified in the Mildura-LDEC interface.
+
+Measured figures below come from run 08 of the run log, the full sign-off of release 1.0 from a clean checkout
+(flow at commit 83f1380). Figures that rest on the typical-only SRAM views are marked as estimates.
+
 1 Clocks
 ========
 
 Mildura-LDEC takes three clocks, with no phase or frequency relation between them. clk runs at 943 ps (1.06 GHz) and
 is shared with the detector and the LDPC decoder on either side of the block. ring_clk runs at 8 ns (125 MHz) and is
 the clock of the chip's register ring. tck runs at 40 ns (25 MHz) and is the test clock. No clock is divided inside
-the block, so every port is timed on one of these three clocks at the boundary.
+the block, so every port is timed on one of these three clocks at the boundary. The clk pin is at the middle of the
+south edge.
 
-In shift mode the tester drives clk and ring_clk with one 10 ns waveform, because scan chains pass from one to the
-other through lockup latches. In every other mode the clocks are free-running and asynchronous.
+In shift mode the tester drives clk and ring_clk with one 10 ns waveform, because the scan chains pass from one to
+the other through a lockup latch. In every other mode the clocks are free-running and asynchronous.
 
-The clk pin is at the middle of the south edge. The block's clock tree holds its west-edge capture flops and east-edge
-output flops within 30 ps of their mean arrival, so the chip sees one insertion delay at both LLR interfaces. That
-insertion delay is given in the Liberty abstract.
+The TAP samples tap_tms and tap_tdi on the rising edge of tck. It launches tap_tdo and loads the instruction register
+and BIST_CTRL on the falling edge. tck is therefore timed with its falling edge at mid-period, 20 ns after the rising
+edge, and the tap_tdo budget of section 2 rests on that duty cycle.
 
-2 Resets
+The port budgets of section 2 count from the clock edge at the block's port registers, which is the edge at the clock
+pin delayed by the mean insertion delay of those registers. The chip balances its own clock to that arrival. The
+detector's last stage, which drives llr_in_*, and the LDPC decoder's input registers, which take llr_out_*, should
+see the clk edge at the time of the block's clk pin plus the mean insertion delay of Table 1. Any difference comes
+out of the chip's share of the path. The block's clock tree holds its west-edge capture flops and east-edge output
+flops, some 130 um apart, close to their mean arrival. Sign-off holds them within 47.2 ps (5% of the clk period) of
+the mean at every corner, and the project's own target is 30 ps.
+
+Table 1 gives the clock arrival for each clock and corner on the routed block of run 08, from clocks.txt of the
+hand-off (section 9). A register's insertion is taken midway between its early and late arrival, with the SPEF of the
+block and one corner loaded at a time. Port registers are those that capture from a timed input or launch to a timed
+output, and the last column gives the farthest of them from the mean over all registers of the clock. The chip
+balances its clock to the mean insertion of Table 1 at each corner.
+
+.. list-table:: Table 1  Clock arrival at the registers (run 08)
+   :header-rows: 1
+   :widths: 12 8 16 20 14 30
+
+   * - clock
+     - corner
+     - mean insertion, all registers (ps)
+     - earliest to latest, all registers (ps)
+     - skew, all registers (ps)
+     - port registers, farthest from the mean (ps)
+   * - clk
+     - SS
+     - 351.6
+     - 330.4 to 372.3
+     - 41.9
+     - 20.7 (285 registers)
+   * - clk
+     - TT
+     - 256.7
+     - 238.4 to 275.5
+     - 37.0
+     - 18.7 (285 registers)
+   * - clk
+     - FF
+     - 204.9
+     - 187.7 to 222.3
+     - 34.6
+     - 17.3 (285 registers)
+   * - ring_clk
+     - SS
+     - 116.3
+     - 107.2 to 123.7
+     - 16.5
+     - 5.1 (111 registers)
+   * - ring_clk
+     - TT
+     - 84.4
+     - 77.6 to 91.0
+     - 13.4
+     - 4.5 (111 registers)
+   * - ring_clk
+     - FF
+     - 66.9
+     - 61.2 to 73.0
+     - 11.8
+     - 4.1 (111 registers)
+   * - tck
+     - SS
+     - 141.4
+     - 134.4 to 143.7
+     - 9.3
+     - 6.6 (22 registers)
+   * - tck
+     - TT
+     - 103.1
+     - 98.1 to 105.1
+     - 7.0
+     - 4.6 (22 registers)
+   * - tck
+     - FF
+     - 81.8
+     - 77.8 to 83.6
+     - 5.8
+     - 3.6 (22 registers)
+
+
+The worst slew at a register clock pin in run 08 is 30.3 ps at TT, against a limit of 60 ps. The Liberty abstracts of
+the hand-off carry the insertion delays in their port timing.
+
+2 Port budgets
+==============
+
+The chip's share of each path is the input or output delay in Table 2, a share of the port's own clock period counted
+from the clock edge at the block's port registers (section 1). The block meets setup and hold with these delays in
+all four modes, at SS for setup and at SS and FF for hold (run 08).
+
+.. list-table:: Table 2  Port budgets
+   :header-rows: 1
+   :widths: 28 14 10 48
+
+   * - ports
+     - clock
+     - share
+     - delay outside the block
+   * - llr_in_valid, llr_in_sof, llr_in_data
+     - clk
+     - 65%
+     - 613 ps before the input is sampled
+   * - llr_out_valid, llr_out_sof, llr_out_empty, llr_out_data
+     - clk
+     - 45%
+     - 425 ps after the output is launched
+   * - ring_in_valid, ring_in_data
+     - ring_clk
+     - 45%
+     - 3.6 ns
+   * - ring_out_valid, ring_out_data
+     - ring_clk
+     - 45%
+     - 3.6 ns
+   * - tap_tms, tap_tdi
+     - tck
+     - 45%
+     - 18 ns, sampled on the rising edge
+   * - tap_tdo
+     - tck
+     - 45%
+     - 18 ns before the next rising edge, launched on the falling edge, which leaves the block 2 ns
+   * - scan_in
+     - clk
+     - 45%
+     - 4.5 ns at the 10 ns shift period
+   * - scan_out
+     - clk
+     - 45%
+     - 4.5 ns at the 10 ns shift period
+   * - rst_n, ring_rst_n, trst_n
+     - none
+     -
+     - Asynchronous. The block bounds its own paths from these pins to 943 ps.
+   * - scan_en, test_mode
+     - none
+     -
+     - Constant in each mode (section 4).
+
+Every input, the clocks included, is timed as driven by a BUFx2_ASAP7_75t_R cell, and every output into a 10 fF load.
+The chip must drive each input at least as strongly and keep the load of each output, wire and pins together, within
+10 fF. Otherwise it times the boundary with its own values against the Liberty abstracts. The minimum input and
+output delays are 0, so the block meets hold when the chip's data changes no earlier than the clock edge at the port
+registers.
+
+The LLR input budget is large because the detector drives its last add-compare-select stage into llr_in_*
+unregistered, which shortens its iteration loop. The chip must deliver llr_in_* at the west pins no later than 613 ps
+after the clk edge, wire and clock skew between the two blocks included. The block then has about 300 ps to its
+capture flops, with nothing but buffers on the way. In run 08 these paths have +38.0 ps of setup slack at SS
+(llr_in_data[50] to its capture flop), within 0.5 ps of the block's worst path, so a late input has little room. llr_out_* leaves the east-edge
+output flops with 425 ps left for the LDPC decoder's input path.
+
+3 Resets
 ========
 
-Each clock domain has its own active-low reset. Table 1 gives the minimum lengths, derived in the Mildura-LDEC
+Each clock domain has its own active-low reset. Table 3 gives the minimum lengths, derived in the Mildura-LDEC
 specification, section 8.
 
-.. list-table:: Table 1  Reset lengths
+.. list-table:: Table 3  Reset lengths
    :header-rows: 1
    :widths: 18 30 52
 
@@ -40,85 +201,32 @@ specification, section 8.
      - 10 ns
      - needs no tck edge, and is released with tck low or stopped, at least 10 ns before the next rising edge
 
-At power-up all three resets are held low while the clocks start, for at least the lengths of Table 1 once the clocks
+At power-up all three resets are held low while the clocks start, for at least the lengths of Table 3 once the clocks
 run. The releases may come in any order. rst_n and ring_rst_n are synchronized inside the block and need no timing
 against their clocks. trst_n drives the TAP flops' asynchronous reset directly, so its release must keep the 10 ns
-from the next rising tck edge.
+from the next rising tck edge, and tap_tms is held at 1 across the release so that the controller stays in
+Test-Logic-Reset. Five rising edges of tck with tap_tms at 1 also put the TAP in Test-Logic-Reset, which selects
+IDCODE and clears BIST_CTRL on the following falling edge, as trst_n does.
 
-After rst_n and ring_rst_n are both released, the first configuration transfer lands within 13 ring_clk cycles and 9
-clk cycles of the later release, about 113 ns. Codewords before that are dropped and counted, and the intake accepts
-from the first codeword with llr_in_sof = 1 after it. A sector start sampled at the first edge after rst_n is accepted
-only when the transfer has already landed, which depends on the phase of the handshake. The detector should therefore
-start its first sector after this time. Configuration written over the ring before the first sector is in use for it when the write comes at least 8
-ring_clk cycles and 4 clk cycles before that sector's first codeword.
+After rst_n and ring_rst_n are both released, the first configuration transfer lands within 13 ring_clk cycles and
+9 clk cycles of the later release, about 113 ns. Codewords before that are dropped and counted, and the intake
+accepts from the first codeword with llr_in_sof = 1 after it. A sector start sampled at the first edge after rst_n is
+accepted only when the transfer has already landed, which depends on the phase of the handshake. The detector should
+therefore start its first sector after this time. Configuration written over the ring before the first sector is in
+use for it when the write comes at least 8 ring_clk cycles and 4 clk cycles before that sector's first codeword.
 
-After ring_rst_n the configuration registers return to their defaults, and the ring master writes them again.
-Each reset may be asserted alone in mid-traffic. What it does is given in the Mildura-LDEC specification, Table 7.
-rst_n alone loses the codewords in flight and the current sector, and the LDPC decoder sees the next output at the
-start of a later sector.
-
-3 BIST through the TAP
-======================
-
-BIST is started and read with ordinary IEEE 1149.1 scans. Table 2 gives the two scan sequences, starting and ending
-in Run-Test/Idle. Bits are listed in the order of the tck edges, and tap_tdi is shifted least significant bit first.
-
-.. list-table:: Table 2  Scan sequences from Run-Test/Idle
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - scan
-     - tap_tms on successive rising edges
-     - tap_tdi and tap_tdo
-   * - instruction, 4 bits
-     - 1, 1, 0, 0, then 0, 0, 0, 1 while shifting, then 1, 0
-     - tap_tdi carries code bits 0 to 3 on the four shift edges. tap_tdo gives 1, 0, 0, 0, the capture value 4'b0001.
-   * - data, N bits
-     - 1, 0, 0, then N - 1 zeros and a 1 while shifting, then 1, 0
-     - tap_tdi carries bits 0 to N - 1 of the new value. tap_tdo gives bits 0 to N - 1 of the captured value.
-
-Five rising edges with tap_tms = 1, or trst_n, put the controller in Test-Logic-Reset, and one edge with tap_tms = 0
-then brings it to Run-Test/Idle. Only trst_n clears BIST_CTRL. The BIST mask must not change while start is 1, so the
-mask is set together with start in one scan and start is cleared with the mask unchanged. To run BIST on every macro and read the result:
-
-1. Load BIST_CTRL (tap_tdi 0, 1, 0, 0).
-2. Scan 11 bits of 11'h7FF, which sets start and all ten mask bits.
-3. Load BIST_STATUS (tap_tdi 1, 1, 0, 0).
-4. Scan 12 bits of zeros and read busy, done and fail[0] to fail[9] from tap_tdo in that order. Repeat the data
-   scan until done is 1. A passing run reads 12'h002, with busy 0, done 1 and no fail bit.
-5. Load BIST_CTRL and scan 11'h7FE, which takes start back to 0 and arms the block for the next start.
-
-The instruction load in step 3 takes longer than the crossings, so the first capture already shows busy = 1. An idle
-block completes a run in about 2.4 us, which is four data scans of BIST_STATUS. A block carrying traffic first drains
-its buffer, which can add up to 4,096 clk cycles. IDCODE is selected after Test-Logic-Reset, and a 32-bit data scan
-from there reads 32'h14C4_4001.
-
-A run closes the intake, so codewords sent during it are dropped and counted. rst_n aborts a run. trst_n does not,
-and a run in progress completes.
+After ring_rst_n the configuration registers return to their defaults, and the ring master writes them again. Each
+reset may be asserted alone in mid-traffic, with the effect given in the Mildura-LDEC specification, Table 7. rst_n
+alone loses the codewords in flight and the current sector, and the LDPC decoder sees the next output at the start of
+a later sector. rst_n also aborts a BIST run. trst_n and Test-Logic-Reset do not, and a run in progress completes.
 
 4 Scan
 ======
 
-The block has 16 scan chains of equal length within one flop, about 735 flops each at the first synthesis. scan_in[15:0] is fed by the
-chip's run-length test-data decompressor, so the chains need equal length and the block holds no decompression logic
-of its own. A Hybrid Test Compression Technique for Efficient Testing of Systems-on-a-Chip describes run-length codes
-of the kind such a decompressor expands. scan_out[15:0] returns the chain outputs to the chip. In the RTL scan_out is
-0, and the final netlist drives it from the last flop of each chain through an AND with test_mode, so it stays 0 in
-functional use and follows the chain when test_mode is 1. The chains hold 718 or 719 flops each in the final netlist.
+Table 4 gives the pin settings and clocks of each mode. In functional use the chip holds scan_en and test_mode at 0.
+bist mode is entered through the TAP and has the functional pin settings.
 
-The chains are ordered by placement. A DLLx1 lockup latch sits wherever a chain passes from clk to ring_clk or back.
-The scan flops are SDFH cells, and a chain stitched through a QN output inverts its data there, so the pattern
-generation takes each chain's polarity from the final netlist. The reset synchronizer flops and the tck flops are not
-scanned. scan_en opens every clock gate, and test_mode makes every reset synchronizer's output follow its pin, so
-rst_n and ring_rst_n are controlled directly in test. Shift runs at 100 MHz, so one chain load takes about 7.4 us.
-
-5 Mode pins
-===========
-
-Table 3 gives the pin settings and clocks of each mode. bist mode is entered through the TAP and has the functional
-pin settings.
-
-.. list-table:: Table 3  Mode settings
+.. list-table:: Table 4  Mode settings
    :header-rows: 1
    :widths: 14 12 12 20 42
 
@@ -148,84 +256,353 @@ pin settings.
      - 943 ps, 8 ns
      - March C- through the TAP, tck at 40 ns
 
-6 Port budgets
-==============
+The block has 16 scan chains from scan_in[15:0] to scan_out[15:0], of equal length within one flop. scan_in is fed by
+the chip's run-length test-data decompressor, so the chains need equal length and the block holds no decompression
+logic of its own. A Hybrid Test Compression Technique for Efficient Testing of Systems-on-a-Chip describes run-length
+codes of the kind such a decompressor expands. Table 5 gives the chains of run 08. The stitch gives the longer length
+to the lowest chain numbers.
 
-The block's ports are timed as shares of their own clock periods, as Table 4 shows. The chip's side of each path must
-fit in the remainder.
-
-.. list-table:: Table 4  Port budgets
+.. list-table:: Table 5  Scan chains (run 08)
    :header-rows: 1
-   :widths: 28 20 20 32
+   :widths: 20 20 60
 
-   * - ports
-     - share
-     - delay outside the block
-     - clock
-   * - llr_in_*
-     - 65%
-     - 613 ps
-     - clk
-   * - llr_out_*
-     - 45%
-     - 425 ps
-     - clk
-   * - ring_in_*, ring_out_*
-     - 45%
-     - 3.6 ns
-     - ring_clk
-   * - tap_tms, tap_tdi, tap_tdo
-     - 45%
-     - 18 ns
-     - tck
-   * - scan_in, scan_out
-     - 45%
-     - 4.5 ns
-     - clk at 10 ns in shift
+   * - chains
+     - flops each
+     - data at scan_out
+   * - 0 to 6
+     - 719
+     - inverted from scan_in
+   * - 7 to 15
+     - 718
+     - as at scan_in
 
-The LLR input budget is large because the detector drives its last add-compare-select stage into llr_in_*
-unregistered, which shortens its iteration loop. The chip must deliver llr_in_* at the west pins no later than 613 ps
-after the clk edge, wire and clock skew between the two blocks included. The block then has about 300 ps to its
-capture flops, with nothing but a buffer on the way. llr_out_* leaves the east-edge output flops with 425 ps left for
-the LDPC decoder's input path. Every input is timed as driven by a BUFx2_ASAP7_75t_R cell and every output into
-10 fF.
+The scan flops are SDFH cells, and the chains are stitched through their QN outputs, so each flop inverts the data it
+passes on. The pattern generation therefore takes the polarity of every flop from the chain list (scan_chains.txt,
+section 9). The chains are ordered by placement. One DLLx1 lockup latch (run 08) sits where a chain passes from clk
+flops to ring_clk flops. It is clocked by clk and open while clk is low, so the ring_clk flop after it takes the data
+half a cycle late and hold is met across the two clock trees. The reset synchronizer flops and the tck flops are not
+scanned.
 
-7 Bumps and IR drop
-===================
+Each chain reaches its scan_out port through an AND gate with test_mode, so scan_out is 0 in functional use and
+follows the chain when test_mode is 1. In the RTL scan_out is 0. scan_en opens every clock gate. test_mode makes
+every reset synchronizer's output follow its pin, so rst_n and ring_rst_n reach the logic directly in shift and
+capture, and the tester holds them static around each capture clock.
 
-Each rail is fed from 16 um bumps on a 48 um grid, with the VSS grid offset by 24 um in x and y. The bump positions
-for the 131.220 x 209.952 um die are given in the Mildura-LDEC specification, Table 13, and are fixed with the
-outline at RTL freeze. The block must be placed in the chip so that these sites lie on the chip's bump grid.
+Shift runs at 100 MHz on clk and ring_clk together (10 ns), so one load of the 719-flop chains takes 719 shift
+cycles, 7.19 us. Capture runs clk at 943 ps and ring_clk at 8 ns, with scan_en at 0. In run 08 the shift mode has
++661.3 ps of setup slack at SS, and the scan shift simulation of the final netlist passes through all 16 chains in
+1,503 shift cycles at 10 ns.
 
-The block's static IR drop limit is 3% per rail at 1.25 times sustained decode power, which is 2.4% at the
-workload's power. This limit covers the drop from the block's bumps to its cells only. The drop from the supply to
-the bumps is the chip's share, and the two add, so the chip's budget for the supply must leave 3% to the block.
-Sustained decode power includes 18 mW for the ten macros at full rate.
+5 BIST through the TAP
+======================
 
-8 Hand-off views
+BIST is started and read with ordinary IEEE 1149.1 scans through the block's TAP. The instruction register is 4 bits
+wide, every register shifts least significant bit first, and tap_tdo leaves on the falling edge of tck. The
+instruction register and BIST_CTRL load on the falling edge of tck in Update-IR and Update-DR, as IEEE 1149.1
+requires. Table 6 gives the two scan sequences, each starting and ending in Run-Test/Idle. Bits are listed in the
+order of the rising tck edges.
+
+.. list-table:: Table 6  Scan sequences from Run-Test/Idle
+   :header-rows: 1
+   :widths: 18 34 36 12
+
+   * - scan
+     - tap_tms on successive rising edges
+     - tap_tdi and tap_tdo
+     - tck cycles
+   * - instruction, 4 bits
+     - 1, 1, 0, 0, then 0, 0, 0, 1 while shifting, then 1, 0
+     - tap_tdi carries code bits 0 to 3 on the four shift edges. tap_tdo gives 1, 0, 0, 0, the capture value 4'b0001.
+     - 10
+   * - data, N bits
+     - 1, 0, 0, then N - 1 zeros and a 1 while shifting, then 1, 0
+     - tap_tdi carries bits 0 to N - 1 of the new value. tap_tdo gives bits 0 to N - 1 of the captured value.
+     - N + 5
+
+Table 7 gives the procedure that runs BIST on every macro and reads the result. The tck cycles are those of an idle
+block at 40 ns, where the status is polled with back-to-back scans.
+
+.. list-table:: Table 7  BIST procedure
+   :header-rows: 1
+   :widths: 6 22 56 16
+
+   * - step
+     - action
+     - sequence
+     - tck cycles
+   * - 1
+     - reset
+     - Pulse trst_n with tap_tms at 1, then one edge with tap_tms at 0 to Run-Test/Idle. Without trst_n, five edges
+       with tap_tms at 1 and one with tap_tms at 0 do the same. Either way IDCODE is selected and BIST_CTRL is 0.
+     - 1 after trst_n, or 6
+   * - 2
+     - select BIST_CTRL
+     - Instruction scan of 4'b0010 (tap_tdi 0, 1, 0, 0).
+     - 10
+   * - 3
+     - start and mask
+     - Data scan of 11 bits of 11'h7FF, which sets start (bit 0) and all ten mask bits. start rises on the falling
+       edge of tck in Update-DR.
+     - 16
+   * - 4
+     - select BIST_STATUS
+     - Instruction scan of 4'b0011 (tap_tdi 1, 1, 0, 0).
+     - 10
+   * - 5
+     - poll
+     - Data scan of 12 bits of zeros. tap_tdo gives busy, done and fail[0] to fail[9] in that order. Repeat until
+       done is 1. An idle block shows busy = 1 at the first scan and done = 1 at the fourth.
+     - 17 a scan, 68 for four
+   * - 6
+     - read the fail mask
+     - Take fail[0] to fail[9] from the scan that shows done = 1. A passing run reads 12'h002, with busy 0, done 1
+       and no fail bit. Bit 2 + m is macro m, numbered as in the Mildura-LDEC interface, Table 8.
+     - 0
+   * - 7
+     - clear start
+     - Instruction scan of 4'b0010, then a data scan of 11'h7FE, which takes start back to 0 with the mask unchanged.
+     - 26
+
+The whole procedure on an idle block, with the reset by tap_tms, takes 136 tck cycles, 5.44 us at 40 ns. The
+instruction scan of step 4 takes longer than the start takes to reach clk and busy to return to tck, so the first
+status scan already shows busy = 1.
+
+start is a level, and the block starts a run only when it has seen start at 0 since its own rst_n or since the last
+run began. A start left at 1 therefore never starts a second run, across rst_n too, and step 7 arms the next run.
+Test-Logic-Reset, reached by trst_n or by five tck cycles with tap_tms at 1, clears the whole of BIST_CTRL, and that
+also counts as start seen at 0. The mask is sampled in clk when a run starts, so it must not change while start is 1.
+It is set together with start in one scan, and start is cleared with the mask unchanged. Once done is 1,
+Test-Logic-Reset may replace step 7, because no run can start before start has been seen at 0.
+
+Table 8 gives the time from the rise of start in BIST_CTRL to done. It was counted from the RTL of the BIST sequencer
+and the collars. The ten macros, of 256 words each, are tested in parallel, so the time does not depend on the mask.
+
+.. list-table:: Table 8  Duration of a BIST run
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - phase
+     - clk cycles
+     - basis in the RTL
+   * - start to busy
+     - 3
+     - Two synchronizer flops, then the start detector acts at the next edge. One more when the first flop
+       resolves late.
+   * - drain check, idle block
+     - 2
+     - The drained condition is registered once before the March takes the macros.
+   * - March C-
+     - 2,560
+     - up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0) are 10 operations a word, one a cycle, over
+       256 words, with no idle cycle between elements.
+   * - flush
+     - 5
+     - The last read reaches the sticky fail bits four cycles after it is issued, and the fail mask is loaded in the
+       fifth.
+   * - finish
+     - 1
+     - busy falls and done rises.
+   * - busy to done
+     - 2,568
+     - 2.42 us at 943 ps (2,422 ns)
+   * - start to done
+     - 2,571
+     - 2.42 us at 943 ps (2,424 ns)
+
+done reaches tck through two synchronizer flops, so a capture at the third rising tck edge after done rises sees it.
+A block carrying traffic first drains its buffer and engines, which adds up to 4,174 clk cycles (4,096 plus the
+78-cycle pipeline latency, Mildura-LDEC specification, section 11). A run then takes at most about 6,750 clk cycles,
+6.4 us, and the tenth back-to-back status scan sees done at the latest. A run closes the intake, so codewords sent
+during it are dropped and counted.
+
+6 IDCODE
+========
+
+The IDCODE register is built from three parameters of the top module, so the chip sets its own JEP106 manufacturer
+code, part number and version without editing the RTL. Table 9 gives the fields. With the defaults the IDCODE reads
+32'h14C4_4001. It is selected in Test-Logic-Reset, so a 32-bit data scan from Run-Test/Idle after a reset reads it
+(37 tck cycles).
+
+.. list-table:: Table 9  IDCODE fields
+   :header-rows: 1
+   :widths: 12 20 28 14 26
+
+   * - bits
+     - field
+     - parameter
+     - default
+     - note
+   * - [31:28]
+     - version
+     - IDCODE_VERSION [3:0]
+     - 4'h1
+     -
+   * - [27:12]
+     - part number
+     - IDCODE_PART [15:0]
+     - 16'h4C44
+     -
+   * - [11:1]
+     - manufacturer
+     - IDCODE_MANUFACTURER [10:0]
+     - 11'h000
+     - JEP106 code, with the number of continuation codes in [10:7] and the last code without its parity bit in
+       [6:0]
+   * - [0]
+     - marker
+     - none
+     - 1
+     - fixed, as IEEE 1149.1 requires
+
+The parameters are constants of the synthesized netlist. The flow builds the block with the defaults, so the hand-off
+views carry 32'h14C4_4001, and a chip that needs its own code overrides the three parameters at synthesis and builds
+the block again to GDS.
+
+7 Bumps and power grid
+======================
+
+The block's grid carries power from M1 up to M9, and its M9 straps are the supply pins that the bumps feed. Table 10
+gives the supply shapes on each layer. Signals use M1 to M7, and run 08 routed them on M2 to M7.
+
+.. list-table:: Table 10  Supply layers
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - layer
+     - supply shapes
+     - signals
+   * - M1, M2
+     - rails along every cell row, 18 nm wide
+     - cell pins on M1, routing on M2
+   * - M3
+     - none
+     - routing
+   * - M4
+     - the macros' own supply pins
+     - routing
+   * - M5
+     - straps 0.12 um wide, every 5.4 um per rail, which also cross the macros' M4 supply pins
+     - routing
+   * - M6
+     - straps 0.288 um wide, every 5.4 um per rail
+     - routing
+   * - M7
+     - straps 0.544 um wide, every 10.8 um per rail
+     - routing
+   * - M8
+     - straps 1.6 um wide, every 12 um per rail
+     - none
+   * - M9
+     - straps 1.6 um wide, every 9.6 um per rail, running north to south
+     - none
+
+The chip routes nothing over the block on M1 to M9. Above M9, only the chip's supply bumps sit over the block.
+
+Each rail is fed from 16 um pads on a 48 um grid, with the VSS grid offset by 24 um in x and y, so that the two rails
+together use the sites of one 24 um lattice. The lattice is centred on the die, with 5 sites in x from 17.610 um and
+9 sites in y from 8.976 um. VDD takes 15 pads and VSS 8, at the positions of the Mildura-LDEC specification,
+Table 13, which are fixed with the outline. The block must be placed in the chip so that these sites lie on the
+chip's bump grid. The M9 straps are aligned to the lattice, so every pad covers two whole straps of its own rail,
+4.8 um either side of its centre. The sign-off drop analysis feeds each strap at three points under each pad,
+90 points for VDD and 48 for VSS.
+
+The block's static IR drop limit is 3% per rail at 1.25 times sustained decode power, which is 2.4% at the workload's
+power. This limit covers the drop from the block's bumps to its cells only. The drop from the supply to the bumps is
+the chip's share, and the two add, so the chip's budget for the supply must leave 3% to the block.
+
+8 Power
+=======
+
+Power is measured by the sign-off command at TT on the activity of the testbench's sustained workload, one codeword
+every 8 clk cycles at 943 ps, which is the full decode rate. Sustained decode power is that figure with 1.5 mW for
+each 256x34 and 3 mW for each 256x128 macro added, 18 mW for the ten macros, and the IR drop limit of section 7
+applies at 1.25 times it. The SRAM views are typical-only, so every figure in Table 11 is an estimate.
+
+.. list-table:: Table 11  Power and drop (run 08, estimates)
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - figure
+     - value
+     - limit
+   * - power on the workload, TT
+     - 67.9 mW
+     -
+   * - of which the ten macros
+     - 47.9 mW
+     -
+   * - static IR drop, VDD, bumps as sources
+     - 1.17%
+     - 2.4%
+   * - static IR drop, VSS, bumps as sources
+     - 2.05%
+     - 2.4%
+
+9 Hand-off views
 ================
 
-The hand-off holds the views in Table 5, built from the repository by make.
+``make handoff`` writes the views of Table 12 into build/handoff/ from the final database of the flow in build/flow/.
+Each view is read back once by the tool that consumes it, and the make target fails on any error or on any warning
+about a missing object. MANIFEST.txt lists every file with its size and the result of its read-back.
 
-.. list-table:: Table 5  Hand-off views
+.. list-table:: Table 12  Hand-off views in build/handoff/
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 46 20
 
-   * - view
-     - use
-   * - GDS
-     - layout for chip assembly
-   * - final netlist
-     - Verilog with the scan chains stitched, for chip simulation and equivalence
-   * - SDC, one per mode
-     - func, shift, capture and bist constraints
-   * - LEF abstract
-     - outline, pins, blockages and bump sites for chip floorplanning
-   * - Liberty abstract
-     - port timing of the block for chip timing
-   * - SPEF
-     - parasitics of the routed block
-   * - pin order
-     - position of every pin along its edge
-   * - scan and BIST simulation results
-     - shift through every chain on the netlist, and BIST passing on every macro and flagging an injected fault
+   * - file
+     - content and use
+     - read back by
+   * - mildura_ldec.gds
+     - Layout of the routed block with the top cell mildura_ldec, for chip assembly. The SRAM macros are referenced
+       by name and carry no layout of their own, so the chip merges their GDS.
+     - KLayout, top cell and bounding box against the die
+   * - mildura_ldec.lvs.v
+     - Final netlist with the scan chains stitched and the VDD and VSS connections, for chip LVS.
+     - OpenSTA, linked against the cell and macro Liberty
+   * - mildura_ldec.v
+     - Final netlist without supply connections, for simulation and equivalence. Filler and tap cells are left out
+       of both netlists.
+     - OpenSTA, linked
+   * - mildura_ldec.lef
+     - Abstract with the outline, every signal pin on its layer, VDD and VSS pins on the M9 straps under each bump
+       pad, and obstructions over the whole die on M1 to M9, for chip floorplanning and routing.
+     - OpenROAD, pins and bumps against the database
+   * - mildura_ldec_SS.lib, mildura_ldec_TT.lib, mildura_ldec_FF.lib
+     - Liberty abstracts with the functional port timing and the clock pins' insertion at each corner, each written
+       in a session of its own.
+     - OpenSTA, pins against the netlist
+   * - mildura_ldec.spef
+     - Parasitics of the routed block. The kit has one set of extraction rules, so one extraction serves SS, TT
+       and FF.
+     - OpenSTA, every driver annotated
+   * - mildura_ldec_func.sdc, mildura_ldec_shift.sdc, mildura_ldec_capture.sdc, mildura_ldec_bist.sdc
+     - Constraints of each mode as the block was signed off, with every value written out and no file sourced.
+       Port delays refer to the register whose arrival is the mean.
+     - OpenSTA, with the netlist and SPEF at SS and FF
+   * - mildura_ldec.pins.txt
+     - Every pin with its edge, layer, centre position and width, in order along each edge.
+     - Python, against the LEF abstract
+   * - scan_chains.txt
+     - Each chain's length, first and last flop and the result of the scan shift simulation of the final netlist.
+     - Python, against the chain list of the flow
+   * - bist.txt
+     - The BIST simulation of the final netlist through the TAP, per macro with no fault and with one faulty model.
+     - Python
+   * - clocks.txt, timing_slack.txt, abstract_compare.txt
+     - Clock insertion and skew per corner (Table 1), the slack of each mode's SDC read back beside sign-off's, and
+       the Liberty abstracts against the full netlist on the LLR ports.
+     - Python
+   * - MANIFEST.txt
+     - Every file with its size and read-back result.
+     -
+
+The Liberty abstracts are written by OpenSTA's write_timing_model, which has two limits that the chip must allow
+for. The model carries no timing derate, so its setup and hold checks at the LLR inputs lack the block's own 5%
+on-chip variation, and in run 08 they read 12.5 to 22.8 ps better than the full netlist with derates. The model also keeps
+one clock-to-output delay per output, from the longest path, so hold at the LLR outputs reads 9.9 to 20.8 ps better
+than the netlist. Without derates the inputs agree exactly and output setup within 0.6 ps (abstract_compare.txt). The chip therefore times the LLR ports flat, with mildura_ldec.v, mildura_ldec.spef and the mode's SDC, or
+adds these figures to its own margins at those ports.
+
+In shift mode OpenSTA with the kit's Liberty passes no clock edge through a clock gate whose test enable is held at 1,
+so with mildura_ldec_shift.sdc about 4,100 scan inputs behind clock gates are left untimed. The sign-off command
+times them, and its shift hold figure is the one to use.
