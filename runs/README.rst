@@ -83,3 +83,21 @@ column.
      - 0
      - 0
      - 8,921
+   * - 08-tap-and-closure.rst
+     - 83f1380
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +37.5 (extracted)
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 9,325
+   * - 09-release-1.0.rst
+     - acc9ac1 (build of 83f1380)
+     - hand-off views, release sign-off: SIGNOFF PASS
+     - +37.5 (extracted)
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 9,325

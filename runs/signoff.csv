@@ -1,16 +1,16 @@
 name,figure,value
 mildura_ldec,bench_latency_max_cycles,78
 mildura_ldec,bench_throughput_mbps,3181.34
-mildura_ldec,cell_area_um2,8921.28
+mildura_ldec,cell_area_um2,9325.35
 mildura_ldec,core_area_um2,26074.1
 mildura_ldec,die_area_um2,27549.9
 mildura_ldec,excepted_endpoints,1676
 mildura_ldec,exceptions,28
-mildura_ldec,hold_slack_ns,0.004182
+mildura_ldec,hold_slack_ns,0.013882
 mildura_ldec,max_delays_ns,0.943
 mildura_ldec,period_ns,0.943
-mildura_ldec,power_mw,67.8805
-mildura_ldec,setup_slack_ns,0.037193
-mildura_ldec,synth_cells,49298
+mildura_ldec,power_mw,67.943
+mildura_ldec,setup_slack_ns,0.037527
+mildura_ldec,synth_cells,49182
 mildura_ldec,timed_endpoints,96836
-mildura_ldec,wire_length_um,355087
+mildura_ldec,wire_length_um,359465

@@ -12,58 +12,72 @@ The specification, the interface, the integration notes and the design review ta
 
 ## Status
 
-Signed off: **SIGNOFF PASS** at commit 97bf3f1 (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable, each with its reason), and every own check passed. `make signoff` first ran in a fresh clone
-of 6bd6dfb with an empty build folder, from synthesis to GDS and sign-off; its only misses were two rows of the
-pending list with nothing failing under them. With those rows removed, `make signoff` ran again in that clone at
-97bf3f1, rebuilt no stage, since no flow input had changed, and passed. See runs/07-clean-checkout-signoff.rst. No
-pending row remains.
+This is release 1.0. Its figures come from run 08 (runs/08-tap-and-closure.rst and runs/09-release-1.0.rst): `make
+signoff SIGNOFF_FLAGS=--record` ran in a fresh clone of 83f1380 with an empty build folder, from synthesis to GDS,
+then every sign-off check and the own checks, and ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable, each with its reason) with every own check passing. `make handoff` and
+`signoff run signoff/mildura_ldec.toml --release` then ran on that build at acc9ac1, which differs from 83f1380 only
+in the LEF abstract's writer, a file that neither the flow nor sign-off reads. `make handoff` built and read back all
+18 files of the hand-off, and the release run ended **SIGNOFF PASS** (29 passed, the record check included). Later
+commits change only documents and run records. No pending row exists.
 
-The RTL is frozen as of commit ba08b51, with the outline below (core width fixed in flow/common.tcl). A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit ba08b51. The one change since then (e7f19c2) brings the TAP in line with IEEE 1149.1
+(Update-IR and Update-DR on the falling edge of tck, Test-Logic-Reset clearing BIST_CTRL) and makes the IDCODE fields
+parameters of the top, for the review of the interface (design review, Table 6). The outline is frozen with the RTL,
+and the locked limits hold it as a goal on die_area_um2.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table (doc/) | closed |
 | bit-exact Python model and vectors (model/, tests/cases/) | closed |
-| full RTL at ENGINES = 4, testbench with twelve runs | closed, all runs pass |
-| coverage and mutants | pass (99.7% lines, 99.7% branches; mutants 27 of 30 and 18 of 20), coverage in CI |
+| full RTL at ENGINES = 4, testbench with twelve runs, TAP unit testbench | closed, all pass |
+| coverage and mutants | pass (99.7% lines, 99.7% branches; mutants 28 of 30 and 18 of 20), in CI |
 | constraints for func, shift, capture and bist; flow through placement | closed |
-| scan stitching, clock tree, routing, GDS | closed (run 07) |
-| signoff on the routed database, all four modes, SS, TT and FF | SIGNOFF PASS (run 07) |
-| own checks: scan shift, BIST on the netlist, four-state reset, targets | pass on the final netlist (run 07) |
-| RTL freeze and frozen outline | closed (ba08b51; die 131.220 x 209.952 um) |
+| scan stitching, clock tree, routing, GDS | closed (run 08) |
+| signoff on the routed database, all four modes, SS, TT and FF | SIGNOFF PASS, and PASS with --release (run 08) |
+| own checks: scan shift, BIST on the netlist, four-state reset, targets | pass on the final netlist (run 08) |
+| hand-off views (`make handoff`) | built and read back, 18 files (run 08, runs/09-release-1.0.rst) |
 
-Known limits, each written down in the documents: five surviving mutants (6, 24, 27, 99, 102) are argued by hand to
-change no output, not proved; BIST_CTRL is cleared only by trst_n, not by Test-Logic-Reset through TMS; the BIST mask
-must not be rewritten while start is 1; the per-engine list bank toggle has no functional effect in the engine
-schedule; hold slack at FF is +4.2 ps. Power and IR figures rest on typical-only SRAM views and are estimates.
+Open, each written down in the documents:
+
+- The Liberty abstracts come from OpenSTA's write_timing_model, which writes no timing derate and one
+  clock-to-output delay per output. Against the full netlist with derates, the LLR input checks read 12.5 to 22.8 ps
+  better and LLR output hold 9.9 to 20.8 ps better; without derates the inputs agree exactly and output setup within
+  0.6 ps. The integration notes (section 9) ask the chip to time the LLR ports flat or to add these figures.
+- Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
+  exhaustive enumeration on the model (specification, section 14).
+- The BIST mask must not be rewritten while start is 1. The GDS references the SRAM macros without their layout,
+  which the chip merges. With the kit's Liberty, OpenSTA leaves the scan inputs behind clock gates untimed with the
+  shift SDC, where sign-off times them.
+- Power and IR figures rest on the typical-only SRAM views and are estimates.
 
 ## Targets and results
 
-Bench figures come from the signoff run of run 07 (commit 97bf3f1). Layout and timing figures come from the signoff
-command on the routed database of runs/07-clean-checkout-signoff.rst (flow of commit 6bd6dfb, signoff at 97bf3f1).
-Power figures rest on the typical-only SRAM views and are estimates.
+Bench, layout and timing figures come from the signoff run of run 08 on the routed database of the clean-checkout
+build of 83f1380 (runs/08-tap-and-closure.rst); own-check figures from the own checks of that run. Power figures rest
+on the typical-only SRAM views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 3180 Mb/s | 3181.3 Mb/s | bench, test=workload |
 | latency | at most 96 cycles | 78 (workload), 96 (jitter, within the contract) | bench, targets script |
-| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty | +37.2 ps (func, capture, bist), +686.8 ps (shift) | signoff slack |
-| hold, all four modes, SS and FF | met, 8 ps uncertainty | +30.4 ps at SS, +4.2 ps at FF | signoff slack |
-| port registers from the mean arrival | within 30 ps (signoff bar 47.2 ps, 5% of the period) | 19.4 ps | signoff clocks |
-| clock skew and insertion, clk, SS | own targets | 68.6 ps, 396.9 ps | targets script |
-| cells | about 50,000 | 49,298 synthesized, 56,972 placed at the end | signoff size and placement |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 57.2% routed | targets script, signoff placement |
-| outline (frozen) | rectangle 1.6 : 1 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um (26,074 um2) | signoff placement |
-| SLVT share | at most 35% of cells | 11.9% | targets script |
+| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty | +37.5 ps (func, capture, bist), +661.3 ps (shift) | signoff slack |
+| hold, all four modes, SS, TT and FF | met, 8 ps uncertainty | +48.5 ps at SS, +28.9 ps at TT, +13.9 ps at FF | signoff slack |
+| port registers from the mean arrival | within 30 ps (signoff bar 47.2 ps, 5% of the period) | 20.7 ps at SS, 17.3 ps at FF | signoff clocks |
+| clock skew and insertion, clk, SS | own targets | 42.9 ps, 373.2 ps | targets script |
+| tck port registers from the mean | signoff bar 2 ns (5% of 40 ns) | 6.6 ps at SS; mean insertion 141.4 ps, skew 9.3 ps | signoff clocks, clocks table |
+| cells | about 50,000 | 49,182 synthesized, 62,397 placed at the end | signoff size and placement |
+| utilization | 53% at the floorplan | 52.98% at the floorplan, 58.7% routed | targets script, signoff placement |
+| outline (frozen, locked goal) | die 27,540 to 27,560 um2 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um (26,074 um2) | signoff goals and placement |
+| SLVT share | at most 35% of cells | 10.7% | targets script |
 | signal layers | M1 to M7 | M2 to M7 used | signoff routing |
 | scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch | scan shift simulation |
 | BIST on the final netlist | passes, flags one injected fault | passes; flags exactly macro 1 | bist_netlist.py |
 | control outputs after reset | none unknown | none unknown, RTL and netlist | tests/reset_x |
 | DRC and LVS | clean | clean | signoff drc and lvs |
 | power on the workload | (estimate) | 67.9 mW, 47.9 mW of it macros | signoff power |
-| static IR drop | at most 2.4% at the workload | VDD 1.16%, VSS 2.05% | signoff ir, bumps as sources |
+| static IR drop | at most 2.4% at the workload | VDD 1.17%, VSS 2.05% | signoff ir, bumps as sources |
+| Liberty abstract against the netlist, LLR ports | within a few ps | nominal: 0.0 ps inputs, 0.5 ps output setup, 9.9 to 20.8 ps output hold; derated: up to 22.8 ps (open, see above) | make handoff, abstract_compare.txt |
 
 ## Layout of the repository
 
@@ -71,10 +85,11 @@ Power figures rest on the typical-only SRAM views and are estimates.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking testbench and the SRAM simulation models |
-| model/ | bit-exact Python reference model, vector generator and its tests |
+| model/ | bit-exact Python reference model, vector generator, its tests and the list-size proof |
 | tests/cases/ | vectors written by model/gen_cases.py |
+| tests/ | TAP unit testbench, netlist scan and BIST simulations, four-state reset run, target figures, CI script |
 | constraints/ | one SDC per mode |
-| flow/ | synthesis, floorplan, power grid, placement and later stages, under make |
+| flow/ | synthesis, floorplan, power grid, placement and later stages, and the hand-off views, under make |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run log, run records and layout pictures |
@@ -89,12 +104,14 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff, the TAP unit testbench, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make tap-unit` | the TAP controller unit testbench in Icarus |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make timing`, `make check-targets` | placed timing per mode, and the floorplan and scan target check |
-| `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/ |
+| `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/; `SYNTH_PARAMETERS="IDCODE_MANUFACTURER=11'h0A5"` sets top parameters |
 | `make signoff` | the flow to GDS, `signoff run` on every check, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures, and the floorplan and scan target check on the final database |
+| `make handoff` | the hand-off views of the final database into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
