@@ -6,7 +6,8 @@ Release 1.0 is the routed database of run 08, built in one ``make signoff SIGNOF
 of 83f1380 with an empty build folder. Before the hand-off the clone was moved to acc9ac1, whose only change is the
 LEF abstract's writer (obstructions over the whole die), a file that neither the flow nor sign-off reads. ``make
 handoff`` and ``signoff run signoff/mildura_ldec.toml --release`` then ran on that build. Later commits change only
-documents and run records. Table 1 gives the verdicts.
+documents and run records, and ``make signoff`` at 63f9db4, the first commit of these records, rebuilt nothing and passed.
+Table 1 gives the verdicts.
 
 .. list-table:: Table 1  Verdicts of the release build
    :header-rows: 1
@@ -25,6 +26,10 @@ documents and run records. Table 1 gives the verdicts.
      - acc9ac1
      - SIGNOFF PASS, 29 passed; frozen, antenna, rebuilt, levels and faults not applicable; the record check compared
        17 items with runs/signoff.csv and passed (890 s)
+   * - make signoff again, in the same clone
+     - 63f9db4
+     - no flow stage rebuilt; SIGNOFF PASS, 29 passed (record compared with runs/signoff.csv); every own check
+       passed (1,403 s)
 
 1 Hand-off views
 ================

@@ -19,7 +19,8 @@ levels, faults and record not applicable, each with its reason) with every own c
 `signoff run signoff/mildura_ldec.toml --release` then ran on that build at acc9ac1, which differs from 83f1380 only
 in the LEF abstract's writer, a file that neither the flow nor sign-off reads. `make handoff` built and read back all
 18 files of the hand-off, and the release run ended **SIGNOFF PASS** (29 passed, the record check included). Later
-commits change only documents and run records. No pending row exists.
+commits change only documents and run records, and `make signoff` at 63f9db4 rebuilt no stage and ended SIGNOFF PASS
+(29 passed) with every own check passing. No pending row exists.
 
 The RTL was frozen at commit ba08b51. The one change since then (e7f19c2) brings the TAP in line with IEEE 1149.1
 (Update-IR and Update-DR on the falling edge of tck, Test-Logic-Reset clearing BIST_CTRL) and makes the IDCODE fields
