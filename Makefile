@@ -21,6 +21,7 @@ export TMPDIR ?= /tmp
 -include tests/targets/targets.mk
 -include tests/tap/tap.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
