@@ -68,8 +68,10 @@ own-checks:
 	done; \
 	exit $$status
 
+# Release 1.0 first, then the ECO on its routed database
 signoff: backend
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mildura_ldec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

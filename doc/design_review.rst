@@ -313,7 +313,9 @@ the specification, section 11 or 12, states it.
 =========================================
 
 The signed-off design of run 07 was read against IEEE 1149.1 and against its own records before hand-off. Table 6
-lists what that reading found. The TAP fixes are the one RTL change after the freeze.
+lists what that reading found (H1 to H5) and the BIST mask hazard that release 1.1 removes (H6). The TAP fixes of H1
+to H3 are the one RTL change before release 1.0. H6 is fixed by a functional ECO on the release 1.0 database, with
+its RTL and tests as patches.
 
 .. list-table:: Table 6  Findings of the hand-off review
    :header-rows: 1
@@ -363,3 +365,13 @@ lists what that reading found. The TAP fixes are the one RTL change after the fr
        registers then lie within 27.0 ps of the mean, and clk skew falls from 68.5 to 50.9 ps at SS.
      - signoff clocks
      - covered by signoff clocks (run 08, 20.7 ps at SS)
+   * - H6
+     - During a run, start is cleared and set again, which queues a run for the end of the current one. A later
+       write of BIST_CTRL with start 1 and another mask can change the mask at the clk edge where the queued start
+       fires, and the mask is sampled there without a synchronizer. Release 1.0 only forbids that write to the test
+       program.
+     - medium
+     - ECO for release 1.1. An Update-DR of BIST_CTRL loads the mask only while start, as held before the update,
+       is 0, and writes start as before. Test-Logic-Reset and trst_n clear both.
+     - test=bist_mask_hold, TAP unit testbench (make eco-tap-unit), BIST simulation of the ECO's final netlist
+     - covered by test=bist_mask_hold and the TAP unit testbench

@@ -386,8 +386,8 @@ to the RTL. Table 5 gives the fields and their defaults, which make 32'h14C4_400
      - 1
      - fixed, as IEEE 1149.1 requires
 
-Table 6 gives BIST_CTRL. Capture-DR loads its current value and Update-DR writes the shifted value. It is reset in
-Test-Logic-Reset.
+Table 6 gives BIST_CTRL. Capture-DR loads its current value. Update-DR writes the shifted start bit, and writes
+the shifted mask only when start was 0 before the update. Both fields are reset in Test-Logic-Reset.
 
 .. list-table:: Table 6  BIST_CTRL
    :header-rows: 1
@@ -404,9 +404,8 @@ Test-Logic-Reset.
    * - [10:1]
      - mask
      - 0
-     - Bit 1 + m set tests macro m. Sampled in clk when a run starts, so it must not be rewritten while start is
-       1. The two list banks of an engine share one BIST chip enable, so both are exercised when either of their
-       bits is set.
+     - Bit 1 + m set tests macro m. Held while start is 1 and sampled in clk when a run starts. The two list banks
+       of an engine share one BIST chip enable, so both are exercised when either of their bits is set.
 
 Table 7 gives BIST_STATUS. Capture-DR loads it and Update-DR does nothing.
 
@@ -445,12 +444,15 @@ Table 8 numbers the macros for the mask and the fail bits.
    * - 3 + 2e
      - engine e list bank 1 (256x34), e = 0 to 3
 
-start crosses to clk through a two-flop synchronizer. The clk side is armed once it has seen the synchronized level
-at 0 since its own reset or since the last start. A start fires when the level is 1, the detector is armed and BIST
-is idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. The mask is sampled at the clk
-edge at which the start fires. While start is 1 the mask is left unchanged, and a write that sets start from 0 to 1
-may set the mask at the same time. A run closes the intake, waits until the buffer is empty and dispatch, every
-engine and llr_out are idle, then runs March C- on the macros of the mask in parallel. At the end the buffer
+start crosses to clk through a two-flop synchronizer. The clk side is armed once it has seen the synchronized level at
+0 since its own reset or since the last start. A start fires when the level is 1, the detector is armed and BIST is
+idle. A start held at 1 across rst_n or trst_n therefore never starts BIST again. The mask is not synchronized. It is
+sampled at the clk edge at which the start fires, which for a start queued during a run is the end of that run. From
+release 1.1 BIST_CTRL therefore holds the mask in hardware while start is 1, as Table 6 gives. A write that sets start
+from 0 to 1 may set the mask with it, because start reaches clk through the synchronizer after the mask has settled. A
+write made while start is 1 changes start alone, whether it keeps start at 1 or clears it, so a new mask is loaded
+only by a later write made while start is 0. A run closes the intake, waits until the buffer is empty and dispatch,
+every engine and llr_out are idle, then runs March C- on the macros of the mask in parallel. At the end the buffer
 pointers and the dispatch order restart and the intake reopens. The March and its duration are given in the
 Mildura-LDEC specification, section 11. busy and done reach tck through two-flop synchronizers.
 
@@ -541,8 +543,9 @@ free.
        the run, one new run starts when the current one ends, with the mask held then. If start stayed at 1, nothing
        more happens.
    * - BIST_CTRL mask rewritten while start is 1
-     - Not allowed. The mask is sampled without a synchronizer at the edge at which a start fires, which can be the
-       end of a run in progress.
+     - From release 1.1 the write's mask bits are ignored and start is written. A start queued during a run
+       therefore tests the mask written with its 0-to-1 write, and the fail bits follow that mask. Release 1.0 loads
+       the mask at every Update-DR and leaves it to the test program not to rewrite it while start is 1.
    * - Capture of BIST_STATUS while busy or done changes
      - The order is free. The capture sees the old or the new value of each bit, and the fail mask is read while
        done is 1, when it is stable.

@@ -37,9 +37,11 @@ The names in Table 1 are used in every file of the project and in the sign-off l
 The ports, the register map and the TAP are specified in the Mildura-LDEC interface.
 
 The RTL was frozen at commit ba08b51 together with the outline of section 12. A later RTL change needs a reason from
-a report, a review or a failing test, and names it in its commit. The one change since then brings the TAP in line
-with IEEE 1149.1 (falling-edge update, Test-Logic-Reset clearing BIST_CTRL) and makes IDCODE a parameter, for the
-reasons given in the review of the interface (Mildura-LDEC design review, Table 6).
+a report, a review or a failing test, and names it in its commit. The one change before release 1.0 brings the TAP
+in line with IEEE 1149.1 (falling-edge update, Test-Logic-Reset clearing BIST_CTRL) and makes IDCODE a parameter, for
+the reasons given in the review of the interface (Mildura-LDEC design review, Table 6). Release 1.1 adds one
+functional ECO on the release 1.0 database, which holds the BIST macro mask in BIST_CTRL while start is 1 (section 11,
+and finding H6 of the same table).
 
 2 Data path
 ===========
@@ -520,8 +522,8 @@ delay. Every data path between the asynchronous clocks is held to a maximum dela
    * - tck
      - clk
      - BIST start, macro mask
-     - Start level synchronized. The mask is held in BIST_CTRL and copied into clk when a run starts, so it must
-       not change while start is 1.
+     - Start level synchronized. The mask is held in BIST_CTRL, which loads it only while start is 0, and is
+       copied into clk when the synchronized start fires.
    * - clk
      - tck
      - BIST busy, done, fail mask
@@ -601,19 +603,24 @@ masked macros only, so an unmasked macro always reports 0.
 The start bit of BIST_CTRL is sent to clk as a level through a two-flop synchronizer. The clk side is armed once it
 has seen the level at 0 since its own reset or since the last start, and a start fires when the level is 1, the
 detector is armed and BIST is idle. A start held at 1 across rst_n therefore never starts BIST again, while
-Test-Logic-Reset clears it, so the next write of start = 1 fires. The
-mask is not synchronized. It is sampled at the clk edge at which the start fires, which can be at the end of a run in
-progress, so it must not be rewritten while start is 1. A write that sets start from 0 to 1 may set the mask in the
-same update, because the start reaches clk through two synchronizer flops after the mask has settled.
+Test-Logic-Reset clears it, so the next write of start = 1 fires. The mask is not synchronized. It is sampled at the
+clk edge at which the start fires, which can be at the end of a run in progress, so it must not change while start
+is 1. From release 1.1 an Update-DR of BIST_CTRL loads the mask only while start, as held before that update, is 0,
+and it writes start in every case. A write that sets start from 0 to 1 may therefore set the mask in the same
+update, because the start reaches clk through two synchronizer flops after the mask has settled. A write made while
+start is 1 changes start alone, whether it keeps start at 1 or clears it, and its mask bits are ignored. Release 1.0
+loads the mask at every Update-DR and leaves it to the test program not to rewrite the mask while start is 1.
+Test-Logic-Reset and trst_n clear start and mask together in both releases.
 
 A start closes the intake and waits until the buffer is empty and dispatch, every engine and llr_out are idle. This
 drain takes no time in an idle block and up to 4,096 + L_pipe cycles with a full buffer. The March then takes 2,560
-cycles plus a few cycles of drain check, flush and finish, about 2.4 us at 943 ps. At the end the buffer pointers and the dispatch
-order restart, so the next accepted codeword is k = 0 and goes to engine 0. The engines keep their dispatch counts.
-The intake reopens, in drop-until-sof state if anything was dropped. A start that fires while a run is in progress
-cannot occur, because the detector fires only when BIST is idle. When start goes to 0 and back to 1 during a run, one
-new run starts when the current one ends, with the mask held at that moment. When start stays at 1, nothing more
-happens. The start, mask and status bits are specified in the Mildura-LDEC interface, section 4.
+cycles plus a few cycles of drain check, flush and finish, about 2.4 us at 943 ps. At the end the buffer pointers and
+the dispatch order restart, so the next accepted codeword is k = 0 and goes to engine 0. The engines keep their
+dispatch counts. The intake reopens, in drop-until-sof state if anything was dropped. A start that fires while a run
+is in progress cannot occur, because the detector fires only when BIST is idle. When start goes to 0 and back to 1
+during a run, one new run starts when the current one ends, with the mask held at that moment. From release 1.1 that
+is the mask of the write that set start from 0 to 1. When start stays at 1, nothing more happens. The start, mask and
+status bits are specified in the Mildura-LDEC interface, section 4.
 
 12 Floorplan
 ============
@@ -757,8 +764,11 @@ power and IR figures rest on the abstract SRAM models and are estimates.
 ===============
 
 The testbench drives the block from its ports only and compares every output codeword with the vectors of the
-bit-exact model. It has the twelve runs of Table 16, which together take about 4 s of simulation, and the signoff
-command runs them on the RTL, on the synthesized netlist and on the final netlist.
+bit-exact model. It has the runs of Table 16, and the signoff command runs them on the RTL, on the synthesized
+netlist and on the final netlist. The twelve runs of release 1.0 take about 4 s of simulation together. Release 1.1
+adds the case bist_mask_hold, which runs after bist_fault in the same simulation (+test=bist_fault,bist_mask_hold),
+so the number of runs stays twelve. Coverage (99.7% of lines and branches) and the mutant draw (28 of 30 and 18 of
+20 caught, survivors 24, 27, 99 and 102) are the same on both releases.
 
 .. list-table:: Table 16  Testbench runs
    :header-rows: 1
@@ -791,11 +801,17 @@ command runs them on the RTL, on the synthesized netlist and on the final netlis
      - the faulty memory models: every masked macro is flagged, and a stuck valid bit in one list bank of engine 3
        empties exactly the codewords whose list goes to that bank (7, 15, 23 and 31 after reset, 3 and 11 after
        BIST), which checks the alternation of the list banks
+   * - bist_mask_hold
+     - start cleared and set again during a run to queue another, then BIST_CTRL rewritten with start 1 and a
+       different mask. The queued run must test the mask written with the 0-to-1 write of start, and its fail bits
+       follow that mask. It runs after bist_fault with every macro faulty, so the fail mask of a run equals the mask
+       that it tested, and the accepted and rejected masks differ in all ten bits (release 1.1)
 
-A unit testbench of the TAP controller (make tap-unit) checks the instruction register and BIST_CTRL at both edges
-of tck in the Update states and in Test-Logic-Reset, and reads back IDCODE from an instance with non-default
-parameters. A script beside the model proves, by enumeration, the list property behind mutant 27 below
-(python3 model/list_prefix.py, 83 s on four cores).
+A unit testbench of the TAP controller (make tap-unit) checks the instruction register and BIST_CTRL at both edges of
+tck in the Update states and in Test-Logic-Reset, and reads back IDCODE from an instance with non-default parameters.
+In release 1.1 it also checks that an Update-DR of BIST_CTRL loads the mask only while start is 0, and make
+eco-tap-unit runs it on the RTL of the ECO. A script beside the model proves, by enumeration, the list property behind
+mutant 27 below (python3 model/list_prefix.py, 83 s on four cores).
 
 The signoff mutants check draws 30 mutants over all modules and 20 more in control logic. The testbench catches 28
 of the 30 and 18 of the 20. Table 17 lists the four survivors with the reason that each changes no output.

@@ -84,8 +84,7 @@
       "+test=ring",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +bist_fault=u_buffer,u_list_store +bank_fault=engine[3].u_engine.u_list_store.u_list1",
-      "+test=bist_mask_hold +bist_fault=u_buffer.u_bank1,engine[3].u_engine.u_list_store.u_list0"
+      "+test=bist_fault,bist_mask_hold +bist_fault=u_buffer,u_list_store +bank_fault=engine[3].u_engine.u_list_store.u_list1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,8 +56,14 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp | $(FLOW_LIBS)
 # The mask bits of BIST_CTRL are the registers whose next state changed
 ECO_REGISTERS := u_tap\.bist_control\[([1-9]|10)\]\$$.*
 
-.PHONY: eco eco-place eco-route eco-finish eco-gds
-eco: eco-gds
+.PHONY: eco eco-place eco-route eco-finish eco-gds eco-links
+eco: eco-gds eco-links
+
+# The hand-off reads cell views and the chain list beside the database; the
+# ECO keeps both from the release build
+eco-links:
+	@mkdir -p $(ECO_BUILD)
+	for item in lib lib_fast lib_typical scan_chains.txt; do ln -sfn ../flow/$$item $(ECO_BUILD)/$$item; done
 eco-place: $(ECO_BUILD)/place.odb
 eco-route: $(ECO_BUILD)/route.odb
 eco-finish: $(ECO_BUILD)/final.odb
@@ -114,21 +120,26 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 ECO_CONFIG := signoff/mildura_ldec_eco.toml
 
 .PHONY: eco-signoff eco-own-checks eco-scan-shift eco-bist-netlist eco-reset-x eco-targets eco-check-targets eco-tap-unit
+# The netlist scripts work from their own root, build/eco/src, so every path
+# they take is absolute
 eco-scan-shift:
-	$(PYTHON) $(ECO_SRC)/tests/netlist/scan_shift.py --odb $(ECO_BUILD)/final.odb --chains $(FLOW_BUILD)/scan_chains.txt \
-	    --work $(ECO_BUILD)/netlist/scan --result $(HANDOFF_DIR)/scan_chains.txt
+	$(PYTHON) $(ECO_SRC)/tests/netlist/scan_shift.py --odb $(abspath $(ECO_BUILD)/final.odb) \
+	    --chains $(abspath $(FLOW_BUILD)/scan_chains.txt) --work $(abspath $(ECO_BUILD)/netlist/scan) \
+	    --result $(abspath $(HANDOFF_DIR)/scan_chains.txt)
 
 eco-bist-netlist:
-	$(PYTHON) $(ECO_SRC)/tests/netlist/bist_netlist.py --odb $(ECO_BUILD)/final.odb \
-	    --work $(ECO_BUILD)/netlist/bist --result $(HANDOFF_DIR)/bist.txt
+	$(PYTHON) $(ECO_SRC)/tests/netlist/bist_netlist.py --odb $(abspath $(ECO_BUILD)/final.odb) \
+	    --work $(abspath $(ECO_BUILD)/netlist/bist) --result $(abspath $(HANDOFF_DIR)/bist.txt)
 
 eco-reset-x:
 	python3 tests/reset_x/reset_x.py --rtl-root $(ECO_SRC) --odb $(ECO_BUILD)/final.odb --work $(ECO_BUILD)/checks/reset_x
 
+# Utilization is judged at the release floorplan, which the ECO keeps
 eco-targets:
-	$(MAKE) --no-print-directory targets TARGETS_ODB=$(ECO_BUILD)/final.odb
+	openroad -python -no_splash -exit tests/targets/targets.py --odb $(ECO_BUILD)/final.odb \
+	    --floorplan $(FLOW_BUILD)/floorplan.odb --spef $(ECO_BUILD)/final.spef
 
-eco-check-targets: $(ECO_BUILD)/final.odb
+eco-check-targets:
 	$(OPENROAD_PYTHON) flow/check_targets.py $(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/final.odb
 
 eco-tap-unit: $(ECO_SRC)/.applied

@@ -207,8 +207,10 @@ check_placement -verbose
 # Wires of changed nets
 # ----------------------------------------------------------------------------
 
+# By name, not by handle, so that two runs edit the database in one order
 set rerouted {}
-foreach net [lsort -unique $eco_changed] {
+foreach name [lsort -unique [lmap net $eco_changed { $net getName }]] {
+    set net [$block findNet $name]
     if {[$net isSpecial]} {
         continue
     }
@@ -216,7 +218,7 @@ foreach net [lsort -unique $eco_changed] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    lappend rerouted [$net getName]
+    lappend rerouted $name
 }
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 

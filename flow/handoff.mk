@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of the block, each read back once
 # ----------------------------------------------------------------------------
 
-HANDOFF_FROM     ?= build/flow
+HANDOFF_FROM     ?= build/eco
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_BUMPS    ?= signoff/bumps.toml
 HANDOFF_ODB      := $(HANDOFF_FROM)/final.odb
@@ -91,8 +91,9 @@ handoff-scan:
 	    --scan $(HANDOFF_DIR)/scan_chains.txt --chains $(HANDOFF_FROM)/scan_chains.txt)
 	@$(call handoff_record,scan shift results,scan_chains.txt,Python against the chain list)
 
+# BIST of the ECO database, with its mask-hold run
 handoff-bist:
 	@$(call handoff_begin,bist.txt)
-	$(MAKE) --no-print-directory bist-netlist NETLIST_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco-bist-netlist HANDOFF_DIR=$(HANDOFF_DIR)
 	@$(call handoff_check,bist.txt,$(PYTHON) flow/handoff/views_results.py --bist $(HANDOFF_DIR)/bist.txt)
 	@$(call handoff_record,BIST results,bist.txt,Python table parse)

@@ -6,7 +6,8 @@ import sys
 import odb
 
 database_file, boxes_file = sys.argv[1], sys.argv[2]
-wires = len(sys.argv) > 3 and sys.argv[3] == "--wires"
+wires = "--wires" in sys.argv[3:]
+highlight = [argument.split("=", 1)[1] for argument in sys.argv[3:] if argument.startswith("--highlight=")]
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_file)
@@ -23,11 +24,16 @@ with open(boxes_file, "w") as out:
         box = instance.getBBox()
         if master.isBlock():
             kind = "macro"
+        elif any(instance.getName().startswith(prefix) for prefix in highlight):
+            kind = "marked"
         elif master.isFiller() or master.getName().startswith("TAPCELL"):
             kind = "fill"
         else:
             kind = "cell"
-        out.write(f"{kind} {box.xMin() / unit} {box.yMin() / unit} {box.xMax() / unit} {box.yMax() / unit}\n")
+        # Marked cells are drawn 1.5 um larger on each side, to show at the picture's scale
+        grow = 1.5 if kind == "marked" else 0.0
+        out.write(f"{kind} {box.xMin() / unit - grow} {box.yMin() / unit - grow} "
+                  f"{box.xMax() / unit + grow} {box.yMax() / unit + grow}\n")
 
     # Signal wires by segment
     if wires:

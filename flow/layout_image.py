@@ -15,7 +15,8 @@ parser.add_argument("--width", type=int, default=640)
 arguments = parser.parse_args()
 
 # Picture layers and colours
-layers = {"die": (1, 0x303030), "fill": (2, 0xd8d8d8), "cell": (3, 0x4a7fc0), "macro": (4, 0xc8443c), "wire": (5, 0x5a9e3a)}
+layers = {"die": (1, 0x303030), "fill": (2, 0xd8d8d8), "cell": (3, 0x4a7fc0), "macro": (4, 0xc8443c), "wire": (5, 0x5a9e3a),
+          "marked": (6, 0xf0a000)}
 
 picture = db.Layout()
 picture.dbu = 0.001

@@ -32,8 +32,13 @@ step() {
 # Signoff verdicts other than PASS and PARTIAL fail the step
 signoff_step() {
     local log=$1
+    local config=$CONFIG
     shift
-    signoff run "$CONFIG" -j "$JOBS" "$@" 2>&1 | tee "$log"
+    if [ "${1:-}" = "--config" ]; then
+        config=$2
+        shift 2
+    fi
+    signoff run "$config" -j "$JOBS" "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log"
 }
@@ -57,6 +62,17 @@ done
 step bench   signoff_step build/ci/bench.log   --only lock,design,bench,coverage --out build/signoff/ci_bench
 step mutants signoff_step build/ci/mutants.log --only mutants --out build/signoff/ci_mutants
 step tap-unit make tap-unit
+
+# ----------------------------------------------------------------------------
+# ECO sources: patched RTL and bench
+# ----------------------------------------------------------------------------
+
+ECO_CONFIG=signoff/mildura_ldec_eco.toml
+step eco-src      make eco-src
+step eco-tap-unit make eco-tap-unit
+step eco-bench    signoff_step build/ci/eco_bench.log   --config "$ECO_CONFIG" --only lock,design,bench,coverage \
+                  --out build/signoff/ci_eco_bench
+step eco-mutants  signoff_step build/ci/eco_mutants.log --config "$ECO_CONFIG" --only mutants --out build/signoff/ci_eco_mutants
 
 # ----------------------------------------------------------------------------
 # Flow through placement
