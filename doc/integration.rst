@@ -370,9 +370,13 @@ status scan already shows busy = 1.
 start is a level, and the block starts a run only when it has seen start at 0 since its own rst_n or since the last
 run began. A start left at 1 therefore never starts a second run, across rst_n too, and step 7 arms the next run.
 Test-Logic-Reset, reached by trst_n or by five tck cycles with tap_tms at 1, clears the whole of BIST_CTRL, and that
-also counts as start seen at 0. The mask is sampled in clk when a run starts, so it must not change while start is 1.
-It is set together with start in one scan, and start is cleared with the mask unchanged. Once done is 1,
-Test-Logic-Reset may replace step 7, because no run can start before start has been seen at 0.
+also counts as start seen at 0. The mask is sampled in clk, without a synchronizer, at the edge where a run starts,
+so it must not change while start is 1. From release 1.1 BIST_CTRL holds it in hardware. An Update-DR loads the mask
+only when start was 0 before the update, so a write made while start is 1 changes start alone. Release 1.0 loads the
+mask at every Update-DR, and there the test program must repeat the same mask bits in every write while start is 1.
+The procedure holds for both releases, because step 3 sets the mask together with start and step 7 clears start
+with the same mask bits. A run on fewer macros puts its mask in both steps. Once done is 1, Test-Logic-Reset may
+replace step 7, because no run can start before start has been seen at 0.
 
 Table 8 gives the time from the rise of start in BIST_CTRL to done. It was counted from the RTL of the BIST sequencer
 and the collars. The ten macros, of 256 words each, are tested in parallel, so the time does not depend on the mask.
@@ -568,8 +572,8 @@ about a missing object. MANIFEST.txt lists every file with its size and the resu
        pad, and obstructions over the whole die on M1 to M9, for chip floorplanning and routing.
      - OpenROAD, pins and bumps against the database
    * - mildura_ldec_SS.lib, mildura_ldec_TT.lib, mildura_ldec_FF.lib
-     - Liberty abstracts with the functional port timing and the clock pins' insertion at each corner, each written
-       in a session of its own.
+     - Liberty abstracts with the functional port timing of the derated netlist, early and late, and the clock
+       pins' insertion at each corner.
      - OpenSTA, pins against the netlist
    * - mildura_ldec.spef
      - Parasitics of the routed block. The kit has one set of extraction rules, so one extraction serves SS, TT
@@ -577,8 +581,9 @@ about a missing object. MANIFEST.txt lists every file with its size and the resu
      - OpenSTA, every driver annotated
    * - mildura_ldec_func.sdc, mildura_ldec_shift.sdc, mildura_ldec_capture.sdc, mildura_ldec_bist.sdc
      - Constraints of each mode as the block was signed off, with every value written out and no file sourced.
-       Port delays refer to the register whose arrival is the mean.
-     - OpenSTA, with the netlist and SPEF at SS and FF
+       Port delays refer to the register whose arrival is the mean. In shift the case on scan_en stands on the pins
+       of its buffer tree, so that the clock gates pass their clock edge in OpenSTA (Table 15).
+     - OpenSTA, with the netlist and SPEF at SS and FF, func also at TT
    * - mildura_ldec.pins.txt
      - Every pin with its edge, layer, centre position and width, in order along each edge.
      - Python, against the LEF abstract
@@ -590,19 +595,132 @@ about a missing object. MANIFEST.txt lists every file with its size and the resu
      - Python
    * - clocks.txt, timing_slack.txt, abstract_compare.txt
      - Clock insertion and skew per corner (Table 1), the slack of each mode's SDC read back beside sign-off's, and
-       the Liberty abstracts against the full netlist on the LLR ports.
+       the Liberty abstracts against the full netlist at every timed port (Table 14).
      - Python
    * - MANIFEST.txt
      - Every file with its size and read-back result.
      -
 
-The Liberty abstracts are written by OpenSTA's write_timing_model, which has two limits that the chip must allow
-for. The model carries no timing derate, so its setup and hold checks at the LLR inputs lack the block's own 5%
-on-chip variation, and in run 08 they read 12.5 to 22.8 ps better than the full netlist with derates. The model also keeps
-one clock-to-output delay per output, from the longest path, so hold at the LLR outputs reads 9.9 to 20.8 ps better
-than the netlist. Without derates the inputs agree exactly and output setup within 0.6 ps (abstract_compare.txt). The chip therefore times the LLR ports flat, with mildura_ldec.v, mildura_ldec.spef and the mode's SDC, or
-adds these figures to its own margins at those ports.
+Each Liberty abstract starts from OpenSTA's write_timing_model, run at one corner a session on the functional
+constraints without driving cells. It gives the pins, their capacitance and the clock pins' insertion. That model
+carries no timing derate and keeps one clock-to-output arc per output, the late one, so its port timing is replaced
+by figures measured on the netlist with SPEF (flow/handoff/timing_abstract_ports.tcl and timing_abstract_liberty.py).
+The measuring session reads the functional constraints with every port delay at 0 on its own clock edge, with no clock
+uncertainty, driving cell or load. Table 13 gives what each kind of arc holds.
 
-In shift mode OpenSTA with the kit's Liberty passes no clock edge through a clock gate whose test enable is held at 1,
-so with mildura_ldec_shift.sdc about 4,100 scan inputs behind clock gates are left untimed. The sign-off command
-times them, and its shift hold figure is the one to use.
+.. list-table:: Table 13  Port timing of the Liberty abstracts
+   :header-rows: 1
+   :widths: 22 26 36 16
+
+   * - arcs
+     - pins
+     - value
+     - derates
+   * - setup_rising, hold_rising
+     - llr_in_*, ring_in_*, tap_tms, tap_tdi, scan_in
+     - Worst over the pin's registers, for a rising and a falling input. Setup is the latest data less the earliest
+       clock plus the setup time, and hold is the latest clock plus the hold time less the earliest data.
+     - the block's own, included
+   * - rising_edge, falling_edge
+     - llr_out_*, ring_out_*, tap_tdo
+     - Two arcs on each output: the longest clock-to-output and, marked sdf_cond "early", the shortest, each with
+       its output transition at the seven loads of the table.
+     - none, the chip applies its own
+   * - setup_rising
+     - rst_n, ring_rst_n, trst_n
+     - As write_timing_model writes it from the 943 ps bound of section 2.
+     - none
+   * - min_clock_tree_path, max_clock_tree_path
+     - clk, ring_clk, tck
+     - Insertion as write_timing_model writes it.
+     - none
+
+A timer never derates a setup or hold check, but it derates the clock-to-output arcs as cell delays. The checks
+therefore carry the block's own 5% (10% on the SRAMs), and the chip must set its early and late derates on cell
+delays (set_timing_derate -early 0.95 and -late 1.05, as the block's own constraints do) and no -cell_check derate on
+the block. With another derate the outputs follow the chip's value, and the inputs keep the block's 5%. OpenSTA
+keeps two arcs between one pair of pins only where they differ in a condition, so the early arc carries an sdf_cond
+and no when condition. A timer then takes the smaller arc for hold and the larger for setup. The generator fails if
+the early arc exceeds the late one at any load. The output pins carry no capacitance of their own, because the
+tables already hold the port's wire and pin from the SPEF, and a capacitance there would count twice (up to 0.8 ps
+at 10 fF). The generator also fails when a figure and an arc of the model do not match one to one.
+
+abstract_compare.txt times a wrapper around each corner's abstract against the netlist with SPEF, under the
+functional constraints with their derates and without driving cells. Every port with a port delay is compared at a
+rising and a falling edge, late (setup, or the longest clock-to-output) and early (hold, or the shortest), and
+``make handoff`` fails when any of them differs by more than 2 ps in either direction. Each reference register's
+arrival is added to the port delays as a plain number, late for -max and early for -min, so both views lack the
+common-path credit that the block's own sign-off takes. The llr_in_* setup slack at SS therefore reads -9.98 ps,
+against +37.53 ps in sign-off. scan_out is constant in functional use and is untimed in both views.
+
+Table 14 gives the largest difference, abstract less netlist in slack, on the database of run 08 (4,248 port checks
+over the three corners). The release 1.0 abstracts, written by write_timing_model alone, are given beside them, and
+they fail the comparison.
+
+.. list-table:: Table 14  Liberty abstracts against the derated netlist (run 08), largest difference in ps
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - corner
+     - input setup
+     - input hold
+     - output max
+     - output min
+     - release 1.0 abstract, worst
+   * - SS
+     - +0.01
+     - +0.00
+     - -0.03
+     - -0.02
+     - +26.05 (ring_in setup)
+   * - TT
+     - +0.00
+     - +0.00
+     - -0.01
+     - +0.01
+     - +18.73 (ring_in setup)
+   * - FF
+     - -0.01
+     - +0.00
+     - +0.01
+     - -0.01
+     - +14.69 (ring_in setup)
+
+On the release 1.0 abstracts the LLR ports read up to 23.8 ps optimistic at input hold, 23.3 ps at input setup and
+22.8 ps at output hold. The ring ports read up to 26.1 ps optimistic and the TAP ports up to 15.1 ps. Output
+setup was within 0.8 ps.
+
+OpenSTA with the kit's clock gate model passes no rising edge through a gate whose test enable is constant 1. With
+the case analysis on the scan_en port, as the shift mode's own constraints set it, the 4,096 register endpoints behind
+the 256 clock gates are left untimed there. mildura_ldec_shift.sdc therefore sets that case on the pins of the
+scan_en buffer tree instead (3,520 in run 08), on each buffer output whose tree reaches no gate and otherwise on the
+scan flops' SE pins, and leaves the gates' test enable without a constant. The gates are open in shift all the same,
+and the registers behind them take the same clock insertion as in func mode (364.75 ps at SS at the first gated
+register). Table 15 gives the result on the database of run 08 beside sign-off, which times these registers itself.
+
+.. list-table:: Table 15  Shift mode in OpenSTA with mildura_ldec_shift.sdc (run 08), slack in ps
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - corner
+     - unconstrained endpoints, release 1.0 and now
+     - setup, all and behind gates
+     - setup, sign-off
+     - hold, all and behind gates
+     - hold, sign-off
+   * - SS
+     - 4,098 and 258
+     - +661.26 and +4,656.61
+     - +661.26
+     - +48.51 and +58.95
+     - +48.51
+   * - FF
+     - 4,098 and 258
+     - +801.51 and +4,799.44
+     - +801.50
+     - +13.88 and +19.72
+     - +13.88
+
+No register is left without a clock. The 258 endpoints that stay unconstrained are the test-enable pins of the 256
+gates, which now carry neither a constant nor a port delay, and the first stages of the two reset synchronizers,
+which are bounded by set_max_delay and have no hold check, as in capture mode. timing_slack.txt counts both.

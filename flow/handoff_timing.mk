@@ -2,10 +2,10 @@
 # handoff_timing.mk  Timing views of the block and their read-back
 # ----------------------------------------------------------------------------
 
-HANDOFF_FROM            ?= build/flow
+HANDOFF_FROM            ?= build/eco
 HANDOFF_DIR             ?= build/handoff
 HANDOFF_READBACK        ?= $(HANDOFF_DIR)/readback
-HANDOFF_SIGNOFF_REPORT  ?= build/signoff/mildura_ldec/report.json
+HANDOFF_SIGNOFF_REPORT  ?= build/signoff/mildura_ldec_eco/report.json
 
 TIMING_WORK              = $(HANDOFF_DIR)/timing
 TIMING_THREADS          := 4
@@ -29,12 +29,13 @@ TIMING_SPEF      = $(HANDOFF_DIR)/mildura_ldec.spef
 TIMING_NETLIST   = $(TIMING_WORK)/mildura_ldec.v
 TIMING_SDCS      = $(foreach mode,$(TIMING_MODES),$(HANDOFF_DIR)/mildura_ldec_$(mode).sdc)
 TIMING_MODELS    = $(foreach corner,$(TIMING_CORNERS),$(HANDOFF_DIR)/mildura_ldec_$(corner).lib)
+TIMING_FIGURES   = $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/model_$(corner).lib $(TIMING_WORK)/ports_$(corner).txt)
 TIMING_TABLES    = $(HANDOFF_DIR)/timing_slack.txt $(HANDOFF_DIR)/abstract_compare.txt $(HANDOFF_DIR)/clocks.txt
 TIMING_READBACKS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_READBACK_CORNERS),\
                        $(TIMING_WORK)/readback_$(mode)_$(corner).txt))
 TIMING_ORIGINALS = $(foreach mode,$(TIMING_MODES),$(TIMING_WORK)/original_$(mode).txt)
 TIMING_LIBERTY   = $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/liberty_$(corner).txt)
-TIMING_COMPARES  = $(foreach view,$(TIMING_VIEWS),$(foreach corner,$(TIMING_READBACK_CORNERS),\
+TIMING_COMPARES  = $(foreach view,$(TIMING_VIEWS),$(foreach corner,$(TIMING_CORNERS),\
                        $(TIMING_WORK)/wrapper_$(view)_$(corner).txt))
 TIMING_CLOCKS    = $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/clocks_$(corner).txt)
 
@@ -71,7 +72,7 @@ handoff-timing:
 	$(MAKE) --no-print-directory handoff-timing-views
 
 # Views are named here, so that make keeps them as final files
-handoff-timing-views: $(TIMING_SPEF) $(TIMING_SDCS) $(TIMING_MODELS) $(TIMING_TABLES) $(TIMING_LIBERTY)
+handoff-timing-views: $(TIMING_SPEF) $(TIMING_SDCS) $(TIMING_MODELS) $(TIMING_FIGURES) $(TIMING_TABLES) $(TIMING_LIBERTY)
 	@$(call timing_record,SPEF,mildura_ldec.spef,OpenSTA read_spef,readback_func_SS.log)
 	@$(foreach mode,$(TIMING_MODES),\
 	    $(call timing_record,SDC $(mode),mildura_ldec_$(mode).sdc,OpenSTA read_sdc,readback_$(mode)_FF.log);)
@@ -104,13 +105,26 @@ endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_READBACK_CORNERS),\
     $(eval $(call timing_readback_rule,$(mode),$(corner)))))
 
+# The abstract is compared at TT too, which needs the reference arrivals there
+$(eval $(call timing_readback_rule,func,TT))
+
 # ----------------------------------------------------------------------------
 # Liberty abstract of each corner, read back and timed against the netlist
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/mildura_ldec_%.lib: $(HANDOFF_DIR)/mildura_ldec_func.sdc $(TIMING_SPEF) flow/handoff/timing_abstract.tcl \
-                                   $(TIMING_SCRIPTS) | $(TIMING_LIBS)
+# write_timing_model gives the pins and the clock arcs, and the port timing
+# measured on the derated netlist is then written into its model
+$(TIMING_WORK)/model_%.lib: $(HANDOFF_DIR)/mildura_ldec_func.sdc $(TIMING_SPEF) flow/handoff/timing_abstract.tcl \
+                            $(TIMING_SCRIPTS) | $(TIMING_LIBS)
 	@$(call timing_session,abstract_$*,HANDOFF_CORNER=$* $(TIMING_ENV) $(TIMING_OPENROAD) flow/handoff/timing_abstract.tcl)
+
+$(TIMING_WORK)/ports_%.txt: $(TIMING_WORK)/model_%.lib $(HANDOFF_DIR)/mildura_ldec_func.sdc $(TIMING_SPEF) $(TIMING_NETLIST) \
+                            flow/handoff/timing_abstract_ports.tcl $(TIMING_SCRIPTS) | $(TIMING_LIBS)
+	@$(call timing_session,ports_$*,HANDOFF_CORNER=$* $(TIMING_ENV) $(TIMING_STA) flow/handoff/timing_abstract_ports.tcl)
+
+$(HANDOFF_DIR)/mildura_ldec_%.lib: $(TIMING_WORK)/model_%.lib $(TIMING_WORK)/ports_%.txt flow/handoff/timing_abstract_liberty.py
+	@$(call timing_session,liberty_write_$*,$(PYTHON) flow/handoff/timing_abstract_liberty.py \
+	    $(TIMING_WORK)/model_$*.lib $(TIMING_WORK)/ports_$*.txt $@)
 
 $(TIMING_WORK)/liberty_%.txt: $(HANDOFF_DIR)/mildura_ldec_%.lib $(TIMING_NETLIST) flow/handoff/timing_liberty_check.tcl \
                               $(TIMING_SCRIPTS)
@@ -123,7 +137,7 @@ $(TIMING_WORK)/wrapper_$(1)_$(2).txt: $(HANDOFF_DIR)/mildura_ldec_$(2).lib $(HAN
         $(TIMING_SCRIPTS) | $(TIMING_LIBS)
 	@$$(call timing_session,wrapper_$(1)_$(2),HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) $(TIMING_ENV) $(TIMING_STA) flow/handoff/timing_abstract_compare.tcl)
 endef
-$(foreach view,$(TIMING_VIEWS),$(foreach corner,$(TIMING_READBACK_CORNERS),\
+$(foreach view,$(TIMING_VIEWS),$(foreach corner,$(TIMING_CORNERS),\
     $(eval $(call timing_compare_rule,$(view),$(corner)))))
 
 # ----------------------------------------------------------------------------

@@ -101,3 +101,12 @@ column.
      - 0
      - 0
      - 9,325
+   * - 10-mask-hold-eco.rst
+     - 3a4f69c (ECO of c25c3f3 on run 08)
+     - mask-hold ECO, sign-off: SIGNOFF PASS, [frozen] judged; setup below the +30 ps of release 1.1
+     - +28.1 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 9,326

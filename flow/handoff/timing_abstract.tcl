@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# timing_abstract.tcl  Liberty abstract of the block at one corner
+# timing_abstract.tcl  Liberty model of the block at one corner
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] timing_common.tcl]
 
 set corner $::env(HANDOFF_CORNER)
-set model  $handoff_dir/${design_name}_$corner.lib
+set model  $work_dir/model_$corner.lib
 
 # One corner a session: with several loaded, the model takes the slow
 # corner's clock-to-output at the fast one too
@@ -33,8 +33,7 @@ strict sdc {
 # Model
 # ----------------------------------------------------------------------------
 
-# The model takes no derate, so its arcs are nominal: the chip's derates
-# then scale its delays, but its setup and hold checks keep no share of the
-# block's own 5%
+# The model takes no derate and keeps one clock-to-output arc per output,
+# the late one, so timing_abstract_liberty.py replaces its port timing
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $model.partial
 file rename -force $model.partial $model

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# timing_abstract_compare.tcl  LLR port slack of the netlist or the abstract
+# timing_abstract_compare.tcl  Port slack of the netlist or the abstract
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] timing_common.tcl]
@@ -109,34 +109,36 @@ strict sdc {
 # Figures
 # ----------------------------------------------------------------------------
 
-# With the SDC's derates, as the chip times the block, and without them, as
-# the model is written
-proc port_slacks {label} {
-    set lines {}
-    foreach {group side} {llr_in_* from llr_out_* to} {
-        set ports [get_ports $group]
-        foreach {check delay} {setup max hold min} {
-            set path [find_timing_paths -$side $ports -path_delay $delay]
-            lappend lines [format "%-8s %-3s %-7s port %-10s %-5s %8.2f" $::view $::corner $label $group $check \
-                               [get_property $path slack]]
+# Slack of every port with a port delay, for a rising and a falling edge at
+# the port: late is setup at an input and the longest clock-to-output at an
+# output, early is hold and the shortest. The SDC's derates stay in place, as
+# the chip times the block.
+set timed {}
+foreach line [sdc_lines $numbers] {
+    if {[regexp {^set_(input|output)_delay .* \[get_ports \{([^\}]+)\}\]$} $line -> kind port]} {
+        dict set timed $port $kind
+    }
+}
+
+set lines {}
+dict for {port kind} $timed {
+    foreach {label side} {late max early min} {
+        foreach transition {rise fall} {
+            set slack [get_property [get_ports $port] slack_${side}_$transition]
+            set slack [expr {abs($slack) > 1e20 ? "untimed" : [format %.3f $slack]}]
+            lappend lines "$view $corner $port $kind $label $transition $slack"
         }
     }
-    return $lines
 }
-set lines [port_slacks derated]
-foreach {group side} {llr_in_* from llr_out_* to} {
+
+foreach {group side} {llr_in_* from llr_out_* to ring_in_* from ring_out_* to {tap_tms tap_tdi} from tap_tdo to} {
     foreach delay {max min} {
         report_checks -$side [get_ports $group] -path_delay $delay -format full_clock_expanded -digits 2
     }
 }
 
-set_timing_derate -early 1.0
-set_timing_derate -late  1.0
-set lines [concat $lines [port_slacks nominal]]
-
 set handle [open $result.partial w]
 puts $handle [join $lines \n]
 close $handle
 file rename -force $result.partial $result
-puts [join $lines \n]
-
+puts "timing_abstract_compare: $view $corner: [dict size $timed] ports"

@@ -86,16 +86,28 @@ close $handle
 
 set figures [dict get [worst_slacks] $corner]
 
-# Endpoints that no clock reaches are counted, not judged: with the kit's
-# Liberty, OpenSTA passes no edge through a clock gate whose test enable is
-# held, so shift leaves the gated registers untimed
+# Endpoints that no constraint reaches are counted, not judged, and those
+# at a clock gate's own pins apart. The shift SDC leaves the gates' test
+# enable without a constant, so that OpenSTA passes their clock edge, and
+# those pins then have no timed path.
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
+check_setup -unconstrained_endpoints -verbose
+set listing [sta::redirect_string_end]
 set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} [sta::redirect_string_end] -> unconstrained
+regexp {There (?:is|are) (\d+) unconstrained endpoint} $listing -> unconstrained
+set pins [regexp -all -inline -line {^  \S+$} $listing]
+if {[llength $pins] != $unconstrained} {
+    error "readback: [llength $pins] unconstrained endpoints listed of $unconstrained"
+}
+set at_gates 0
+foreach pin $pins {
+    if {[string match ICG* [get_property [get_cells -of_objects [get_pins [string trim $pin]]] ref_name]]} {
+        incr at_gates
+    }
+}
 
-set line [format "%-8s %-3s setup %8s hold %8s untimed %6d" $mode $corner [dict get $figures setup] \
-              [dict get $figures hold] $unconstrained]
+set line [format "%-8s %-3s setup %8s hold %8s untimed %6d gates %6d" $mode $corner [dict get $figures setup] \
+              [dict get $figures hold] $unconstrained $at_gates]
 set handle [open $result.partial w]
 puts $handle $line
 close $handle

@@ -12,44 +12,67 @@ The specification, the interface, the integration notes and the design review ta
 
 ## Status
 
-This is release 1.0. Its figures come from run 08 (runs/08-tap-and-closure.rst and runs/09-release-1.0.rst): `make
-signoff SIGNOFF_FLAGS=--record` ran in a fresh clone of 83f1380 with an empty build folder, from synthesis to GDS,
-then every sign-off check and the own checks, and ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable, each with its reason) with every own check passing. `make handoff` and
-`signoff run signoff/mildura_ldec.toml --release` then ran on that build at acc9ac1, which differs from 83f1380 only
-in the LEF abstract's writer, a file that neither the flow nor sign-off reads. `make handoff` built and read back all
-18 files of the hand-off, and the release run ended **SIGNOFF PASS** (29 passed, the record check included). Later
-commits change only documents and run records, and `make signoff` at 63f9db4 rebuilt no stage and ended SIGNOFF PASS
-(29 passed) with every own check passing. No pending row exists.
+The current release is 1.0. Its figures come from run 08 (runs/08-tap-and-closure.rst and
+runs/09-release-1.0.rst): `make signoff SIGNOFF_FLAGS=--record` ran in a fresh clone of 83f1380 with an empty build
+folder, from synthesis to GDS, then every sign-off check and the own checks, and ended **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable, each with its reason) with every own check
+passing. `make handoff` and `signoff run signoff/mildura_ldec.toml --release` then ran on that build at acc9ac1, which
+differs from 83f1380 only in the LEF abstract's writer. `make handoff` built and read back all 18 files of the
+hand-off, and the release run ended **SIGNOFF PASS** (29 passed, the record check included).
 
-The RTL was frozen at commit ba08b51. The one change since then (e7f19c2) brings the TAP in line with IEEE 1149.1
-(Update-IR and Update-DR on the falling edge of tck, Test-Logic-Reset clearing BIST_CTRL) and makes the IDCODE fields
-parameters of the top, for the review of the interface (design review, Table 6). The outline is frozen with the RTL,
-and the locked limits hold it as a goal on die_area_um2.
+Release 1.1 is in progress. It adds one functional ECO on the release 1.0 database: BIST_CTRL loads the BIST macro
+mask only while start is 0, so a rewrite while a run is queued can no longer change the mask at the edge where the
+queued start fires (design review, finding H6). The RTL and bench changes are patches in eco/, which `make eco-src`
+applies to a copy of the sources; the release 1.0 sources and scripts are unchanged, and `make signoff` still
+rebuilds and signs off the 1.0 database before the ECO. The ECO stage (`make eco`, flow/eco.mk) synthesizes the
+patched RTL, copies the fan-in cones of the ten mask registers into the routed database by register name (21 cells),
+removes the 10 gates left without a load, legalizes the new cells with every release cell locked, routes, fills and
+streams the GDS. Its sign-off configuration, signoff/mildura_ldec_eco.toml, includes the same locked limits and keeps
+ports, pins, pin order, outline, placement, clock tree and logic frozen against the 1.0 database, with the ten mask
+registers and the ten removed gates as its listed exceptions.
+
+Run 10 (runs/10-mask-hold-eco.rst) built the ECO with `make eco` at c25c3f3 on the run 08 databases and signed it off
+at 3a4f69c: **SIGNOFF PASS** (29 passed, [frozen] judged and passed: 21 cells added, 10 removed, none moved or
+resized), and every own check passed on the ECO database. The setup margin at SS fell from +37.5 to +28.1 ps, below the +30 ps that release 1.1 must
+keep (section Open below), so release 1.1 has not been made.
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table (doc/) | closed |
+| specification, interface, integration notes, review table (doc/) | closed for 1.0; ECO behaviour described for 1.1 |
 | bit-exact Python model and vectors (model/, tests/cases/) | closed |
 | full RTL at ENGINES = 4, testbench with twelve runs, TAP unit testbench | closed, all pass |
-| coverage and mutants | pass (99.7% lines, 99.7% branches; mutants 28 of 30 and 18 of 20), in CI |
+| coverage and mutants | pass on 1.0 and on the ECO sources (99.7% lines, 99.7% branches; mutants 28 of 30 and 18 of 20), in CI |
 | constraints for func, shift, capture and bist; flow through placement | closed |
 | scan stitching, clock tree, routing, GDS | closed (run 08) |
 | signoff on the routed database, all four modes, SS, TT and FF | SIGNOFF PASS, and PASS with --release (run 08) |
 | own checks: scan shift, BIST on the netlist, four-state reset, targets | pass on the final netlist (run 08) |
-| hand-off views (`make handoff`) | built and read back, 18 files (run 08, runs/09-release-1.0.rst) |
+| hand-off views (`make handoff`) | release 1.0: built and read back, 18 files (run 08); from the ECO database: not yet built |
+| mask-hold ECO: patch, stage, sign-off configuration, bench case | landed; SIGNOFF PASS with [frozen] judged and own checks pass (run 10) |
+| release 1.1 (clean-checkout `make signoff`, `make handoff`, `--release` on the ECO) | open |
 
 Open, each written down in the documents:
 
-- The Liberty abstracts come from OpenSTA's write_timing_model, which writes no timing derate and one
-  clock-to-output delay per output. Against the full netlist with derates, the LLR input checks read 12.5 to 22.8 ps
-  better and LLR output hold 9.9 to 20.8 ps better; without derates the inputs agree exactly and output setup within
-  0.6 ps. The integration notes (section 9) ask the chip to time the LLR ports flat or to add these figures.
+- Setup at SS on the ECO database is +28.1 ps (run 10) against the +30 ps that release 1.1 must keep. The worst path
+  is the one of release 1.0: g_engine[1] list_store write_count[0] through two BUFx2 that each drive 40 shadow bits
+  at 200 ps slew. Its slack follows the routing of its wires: +37.5 ps in run 08, +31.1 ps in a rebuild of 566646d
+  on another machine, +28.1 ps after the ECO rerouted every net. The next step is to split that load and to route the
+  ECO without touching the release wires.
+- Rebuilds repeat exactly on one machine at 8 threads (two ECO routings of run 10 matched at every iteration), but a
+  rebuild on another machine parted in detailed routing. Across the two builds of release 1.0 the margins spread from
+  +31.1 to +37.5 ps (setup at SS) and +12.9 to +13.9 ps (hold at FF); the lower figures are the ones a rebuild keeps.
+- The Liberty abstracts of release 1.0 read up to 23.3 ps better than the derated netlist at the LLR ports (no
+  derates, one clock-to-output arc per output). `make handoff` now writes each corner's port timing from figures
+  measured on the derated netlist, with early and late output arcs, and fails when any port check differs by more
+  than 2 ps. On the release 1.0 database every LLR, ring and TAP port check agreed within 0.03 ps at SS, TT and FF
+  (4,248 checks); the views of the ECO database have not been built yet. The reset pins keep write_timing_model's
+  nominal arcs.
+- The hand-off's shift SDC now holds scan_en at the scan flops and leaves the clock gates' test enables free, so
+  OpenSTA times the 4,096 registers behind the gates (worst shift slack equal to sign-off's on the release 1.0
+  database); 256 gate test-enable pins and 2 reset synchronizer inputs stay unconstrained.
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
-- The BIST mask must not be rewritten while start is 1. The GDS references the SRAM macros without their layout,
-  which the chip merges. With the kit's Liberty, OpenSTA leaves the scan inputs behind clock gates untimed with the
-  shift SDC, where sign-off times them.
+- Release 1.0 still leaves the BIST mask to the test program while start is 1 (fixed by the ECO for 1.1). The GDS
+  references the SRAM macros without their layout, which the chip merges.
 - Power and IR figures rest on the typical-only SRAM views and are estimates.
 
 ## Targets and results
@@ -91,7 +114,8 @@ on the typical-only SRAM views and are estimates.
 | tests/ | TAP unit testbench, netlist scan and BIST simulations, four-state reset run, target figures, CI script |
 | constraints/ | one SDC per mode |
 | flow/ | synthesis, floorplan, power grid, placement and later stages, and the hand-off views, under make |
-| signoff/ | sign-off configuration and the specification's locked limits |
+| signoff/ | sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
+| eco/ | RTL and bench patches of the mask-hold ECO, and the design file of its sign-off |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run log, run records and layout pictures |
 
@@ -105,14 +129,16 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff, the TAP unit testbench, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff for release 1.0 and for the ECO sources, the TAP unit testbench of both, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make tap-unit` | the TAP controller unit testbench in Icarus |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make timing`, `make check-targets` | placed timing per mode, and the floorplan and scan target check |
 | `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/; `SYNTH_PARAMETERS="IDCODE_MANUFACTURER=11'h0A5"` sets top parameters |
-| `make signoff` | the flow to GDS, `signoff run` on every check, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the flow to GDS, `signoff run` on every check, the own checks, then the same for the ECO (`make eco-signoff`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures, and the floorplan and scan target check on the final database |
-| `make handoff` | the hand-off views of the final database into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
+| `make eco` | the mask-hold ECO on the routed release database into build/eco/: patched sources, synthesis, cone edits and placement, routing, finishing, GDS |
+| `make eco-signoff` | `make eco`, `signoff run signoff/mildura_ldec_eco.toml`, then the own checks on the ECO database (`make eco-own-checks`) |
+| `make handoff` | the hand-off views of the ECO database into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
