@@ -179,8 +179,23 @@ TAP unit testbench (37 of 43 passed) and the netlist BIST run mask_hold on the r
 0100000000 against 0000000010). Coverage and mutants on the ECO sources equal those of release 1.0 (99.7% lines and
 branches, 28 of 30 and 18 of 20, survivors 24, 27, 99, 102). The mutant draw placed no mutant in the new load enable.
 
-6 Not run
+6 Hand-off views
+================
+
+``make handoff`` at 8c7f73a built all 18 views from the ECO database and read each back (1,306 s). Each corner's
+Liberty abstract now takes its port timing from the derated netlist, with early and late output arcs, and the
+comparison fails above 2 ps. On the ECO database the largest difference over 4,248 port checks (LLR, ring, TAP and
+scan ports, setup, hold, output maximum and minimum) was 0.02 ps at SS and 0.01 ps at TT and FF:
+
+.. code-block:: text
+
+   SS     llr_in_*         setup    late     122    -13.52    -13.52    +0.00  llr_in_data[0] rise
+   SS     llr_out_*        min out  early    147     66.03     66.04    -0.02  llr_out_data[108] rise
+   SDC shift   mildura_ldec_shift.sdc   PASS shift FF: SPEF on every driver, SDC read back unchanged,
+                                        setup 800.89 ps, hold 12.45 ps
+
+7 Not run
 =========
 
-The clean-checkout release run of 1.1, ``make handoff`` from the ECO database and ``signoff run --release`` on the ECO
-configuration were not made in this run.
+The clean-checkout release run of 1.1 and ``signoff run --release`` on the ECO configuration were not made in this
+run.

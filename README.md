@@ -46,7 +46,7 @@ keep (section Open below), so release 1.1 has not been made.
 | scan stitching, clock tree, routing, GDS | closed (run 08) |
 | signoff on the routed database, all four modes, SS, TT and FF | SIGNOFF PASS, and PASS with --release (run 08) |
 | own checks: scan shift, BIST on the netlist, four-state reset, targets | pass on the final netlist (run 08) |
-| hand-off views (`make handoff`) | release 1.0: built and read back, 18 files (run 08); from the ECO database: not yet built |
+| hand-off views (`make handoff`) | release 1.0: built and read back, 18 files (run 08); from the ECO database: built and read back, 18 files (run 10, 8c7f73a) |
 | mask-hold ECO: patch, stage, sign-off configuration, bench case | landed; SIGNOFF PASS with [frozen] judged and own checks pass (run 10) |
 | release 1.1 (clean-checkout `make signoff`, `make handoff`, `--release` on the ECO) | open |
 
@@ -64,11 +64,13 @@ Open, each written down in the documents:
   derates, one clock-to-output arc per output). `make handoff` now writes each corner's port timing from figures
   measured on the derated netlist, with early and late output arcs, and fails when any port check differs by more
   than 2 ps. On the release 1.0 database every LLR, ring and TAP port check agreed within 0.03 ps at SS, TT and FF
-  (4,248 checks); the views of the ECO database have not been built yet. The reset pins keep write_timing_model's
-  nominal arcs.
+  (4,248 checks), and on the ECO database within 0.02 ps (run 10, `make handoff` at 8c7f73a). The reset pins keep
+  write_timing_model's nominal arcs.
 - The hand-off's shift SDC now holds scan_en at the scan flops and leaves the clock gates' test enables free, so
   OpenSTA times the 4,096 registers behind the gates (worst shift slack equal to sign-off's on the release 1.0
   database); 256 gate test-enable pins and 2 reset synchronizer inputs stay unconstrained.
+- CI from a clean clone of 8c7f73a with an empty HOME: 18 passed, 0 failed in 1,066 s (the ECO bench, mutants and
+  TAP unit testbench are new steps).
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - Release 1.0 still leaves the BIST mask to the test program while start is 1 (fixed by the ECO for 1.1). The GDS
