@@ -84,14 +84,15 @@ $(ECO_BUILD)/place.odb: $(ECO_BUILD)/place.stamp
 	$(BACKEND_OPENROAD) -log $(ECO_BUILD)/place.log flow/eco_place.tcl; \
 	status=$$?; echo "eco: place took $$(( $$(date +%s) - start )) s"; exit $$status
 
-$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/place.odb flow/eco_route.tcl $(BACKEND_COMMON) FORCE
+$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/place.odb flow/eco_route.py $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
 	@echo "eco: route"
 	@start=$$(date +%s); \
-	$(BACKEND_OPENROAD) -log $(ECO_BUILD)/route.log flow/eco_route.tcl; \
-	status=$$?; echo "eco: route took $$(( $$(date +%s) - start )) s"; exit $$status
+	$(PYTHON) flow/eco_route.py --threads $(BACKEND_THREADS) $(ECO_BUILD) > $(ECO_BUILD)/route.log 2>&1; \
+	status=$$?; grep -h "^eco" $(ECO_BUILD)/route.log | grep -v "^eco_route: cleared"; \
+	echo "eco: route took $$(( $$(date +%s) - start )) s"; exit $$status
 
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/route.odb flow/eco_finish.tcl $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
