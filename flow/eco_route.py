@@ -18,9 +18,10 @@ stops on them) and restored after.
 
 Each routing pass is an OpenROAD session of its own (run with --pass K),
 since the router reads the database only at its first call in a session.
-Pass 1 starts from place.odb, a later pass from the database of the one
-before, and the pass that leaves no corner conflict (below) writes
-route.odb.
+Pass 1 starts from place.odb and routes the changed nets; a later pass
+starts from the database of the one before and routes only the nets of
+the corner conflicts (below) that it left.  The pass that leaves no
+conflict writes route.odb.
 """
 
 import argparse
@@ -80,6 +81,7 @@ from openroad import Design, Tech  # noqa: E402
 PASS = args.pass_number
 SOURCE = os.path.join(ECO_DIR, "place.odb") if PASS == 1 else pass_file(PASS - 1, "odb")
 ROUTE_SET = os.path.join(ECO_DIR, "route_set.txt")
+ROUTED_ALL = os.path.join(ECO_DIR, "route_all.txt")
 GROWN = os.path.join(ECO_DIR, "route_grown.json")
 
 # New cells start with this prefix (flow/eco_place.tcl)
@@ -165,7 +167,7 @@ def overlaps(rect, boxes):
 # 20 nm corner-to-corner spacing.  The rule of M4 to M7 (40 nm, CORNERONLY)
 # was not seen missed.  After each routing pass, every held net with a shape
 # diagonal to a new shape on M2 or M3 and nearer than that rule is routed
-# again in the next pass, with the new nets, so that the router judges the
+# again in the next pass, with the new net, so that the router judges the
 # pair.  Clock nets are never routed (their release guides do not reach
 # their pins): a clock shape in conflict is held in the next pass with a
 # copy grown by the difference between the corner rule and the minimum
@@ -308,17 +310,19 @@ if PASS == 1:
     for name in cleared:
         print(f"eco_route: cleared {name}")
     routed = sorted(set(rerouted) | set(cleared))
-    with open(ROUTE_SET, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in routed))
+    routed_before = set()
     grown = {}
 else:
     with open(ROUTE_SET) as handle:
         routed = handle.read().split()
+    with open(ROUTED_ALL) as handle:
+        routed_before = set(handle.read().split())
     with open(GROWN) as handle:
         grown = {name: [(layer, tuple(rect)) for layer, rect in items] for name, items in json.load(handle).items()}
 routed_set = set(routed)
 
-# The release shapes of every other routed net
+# The shapes of every other routed net: the release wire, or the wire that
+# an earlier pass gave it
 release_shapes = {}
 for net in sorted(block.getNets(), key=lambda item: item.getName()):
     wire = net.getWire()
@@ -382,33 +386,40 @@ conflicts = corner_conflicts(routed, held_rects)
 count = sum(len(items) for items in conflicts.values())
 print(f"eco_route: pass {PASS}: {count} held shapes of {len(conflicts)} nets within the M2/M3 "
       "corner spacing of new shapes")
-# A held signal net in conflict is routed with the new nets in the next
-# pass, where the router judges the pair itself; a held clock net keeps its
-# wire and gets grown copies of the shapes in conflict
+# The next pass routes only the nets of each conflict, and holds every
+# other wire, those of this pass included, so the nets routed shrink from
+# pass to pass.  A held signal net in conflict is routed there with the new
+# net, so that the router judges the pair; a held clock net keeps its wire
+# and gets grown copies of its shapes in conflict.
+next_routed = set()
 for held_name, items in sorted(conflicts.items()):
-    clock_net = block.findNet(held_name)
-    clock = clock_net.getSigType() == "CLOCK" or clock_net.getNonDefaultRule() is not None
+    held_net = block.findNet(held_name)
+    clock = held_net.getSigType() == "CLOCK" or held_net.getNonDefaultRule() is not None
     for new_name, layer, rect in items:
         print(f"eco_route: corner {layer} {held_name} and {new_name} near "
-              f"{rect[0] / 1000:.3f} {rect[1] / 1000:.3f} um, {'grown' if clock else 'routed next'}")
+              f"{rect[0] / 1000:.3f} {rect[1] / 1000:.3f} um, {'grown' if clock else 'both routed next'}")
+        next_routed.add(new_name)
         if clock and (layer, rect) not in grown.get(held_name, []):
             grown.setdefault(held_name, []).append((layer, rect))
     if not clock:
-        routed_set.add(held_name)
+        next_routed.add(held_name)
+routed_all = sorted(routed_before | routed_set)
 with open(GROWN, "w") as handle:
     json.dump({name: [[layer, list(rect)] for layer, rect in items] for name, items in sorted(grown.items())},
               handle, indent=1)
 with open(ROUTE_SET, "w") as handle:
-    handle.write("".join(f"{name}\n" for name in sorted(routed_set)))
+    handle.write("".join(f"{name}\n" for name in sorted(next_routed)))
+with open(ROUTED_ALL, "w") as handle:
+    handle.write("".join(f"{name}\n" for name in routed_all))
 
 if count:
     design.writeDb(pass_file(PASS, "odb"))
 else:
     with open(os.path.join(ECO_DIR, "route_nets.txt"), "w") as handle:
-        handle.write(f"routed {len(routed)}\n")
-        for name in routed:
+        handle.write(f"routed {len(routed_all)}\n")
+        for name in routed_all:
             handle.write(f"  {name}\n")
-        handle.write(f"held {len(held_names)}\n")
+        handle.write(f"held {len(release_shapes) - len(set(release_shapes) & set(routed_all))}\n")
         handle.write(f"grown {sum(len(items) for items in grown.values())}\n")
     design.evalTclString(f"check_antennas -report_file {ECO_DIR}/antenna.rpt")
     design.writeDb(os.path.join(ECO_DIR, "route.odb"))
