@@ -84,13 +84,30 @@ $(ECO_BUILD)/place.odb: $(ECO_BUILD)/place.stamp
 	$(BACKEND_OPENROAD) -log $(ECO_BUILD)/place.log flow/eco_place.tcl; \
 	status=$$?; echo "eco: place took $$(( $$(date +%s) - start )) s"; exit $$status
 
-$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/place.odb flow/eco_route.py $(BACKEND_COMMON) FORCE
+# Two routing methods.  full (the default, the one signed off): every signal
+# wire is removed and all nets are routed again from the guides.  held (in
+# development, see runs/11): every release wire is held and only the changed
+# nets are routed, with passes against the M2/M3 corner rule; it keeps the
+# release margins but its passes do not converge yet.  The stamp names the
+# script, so a change of method reroutes.
+ECO_ROUTE ?= full
+ifeq ($(ECO_ROUTE),held)
+ECO_ROUTE_SCRIPT  := flow/eco_route.py
+ECO_ROUTE_COMMAND  = $(PYTHON) flow/eco_route.py --threads $(BACKEND_THREADS) $(ECO_BUILD) > $(ECO_BUILD)/route.log 2>&1
+else ifeq ($(ECO_ROUTE),full)
+ECO_ROUTE_SCRIPT  := flow/eco_route.tcl
+ECO_ROUTE_COMMAND  = $(BACKEND_OPENROAD) -log $(ECO_BUILD)/route.log flow/eco_route.tcl > /dev/null
+else
+$(error ECO_ROUTE is full or held, not $(ECO_ROUTE))
+endif
+
+$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/place.odb $(ECO_ROUTE_SCRIPT) $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
-	@echo "eco: route"
+	@echo "eco: route ($(ECO_ROUTE))"
 	@start=$$(date +%s); \
-	$(PYTHON) flow/eco_route.py --threads $(BACKEND_THREADS) $(ECO_BUILD) > $(ECO_BUILD)/route.log 2>&1; \
+	$(ECO_ROUTE_COMMAND); \
 	status=$$?; grep -h "^eco" $(ECO_BUILD)/route.log | grep -v "^eco_route: cleared"; \
 	echo "eco: route took $$(( $$(date +%s) - start )) s"; exit $$status
 

@@ -39,7 +39,7 @@ args = parser.parse_args()
 
 ECO_DIR = os.path.abspath(args.eco_dir)
 ROOT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MAX_PASSES = 8
+MAX_PASSES = 12
 
 
 def pass_file(number, suffix):
@@ -165,14 +165,13 @@ def overlaps(rect, boxes):
 # the convex-corner rule of M2 and M3 to them: a new via enclosure 18 nm to
 # the side of a held one and 2 nm past its end routed clean and broke the
 # 20 nm corner-to-corner spacing.  The rule of M4 to M7 (40 nm, CORNERONLY)
-# was not seen missed.  After each routing pass, every held net with a shape
-# diagonal to a new shape on M2 or M3 and nearer than that rule is routed
-# again in the next pass, with the new net, so that the router judges the
-# pair.  Clock nets are never routed (their release guides do not reach
-# their pins): a clock shape in conflict is held in the next pass with a
-# copy grown by the difference between the corner rule and the minimum
-# spacing (2 nm), so that the router's own spacing keeps new shapes 20 nm
-# from it.
+# was not seen missed.  After each routing pass, every held shape diagonal
+# to a new shape on M2 or M3 and nearer than that rule is a conflict, and
+# the next pass routes the new net of each conflict again, holding the
+# shapes along its guides grown by the difference between the corner rule
+# and the minimum spacing (2 nm), so that the router's own spacing keeps it
+# 20 nm from them (see the routing passes below).  Clock nets are never
+# routed, since their release guides do not reach their pins.
 CORNER_SPACING = {"M2": 20, "M3": 20}
 MIN_SPACING = {"M2": 18, "M3": 18}
 CORNER_GRID = 1000
@@ -254,7 +253,7 @@ def hold(names):
             else:
                 x1, y1, x2, y2 = entry[4]
                 odb.dbSBox_create(swire, entry[1], x1, y1, x2, y2, "NONE")
-        for layer, (x1, y1, x2, y2) in grown.get(name, ()):
+        for layer, (x1, y1, x2, y2) in grown.get(name, []) + zone_grown.get(name, []):
             grow = CORNER_SPACING[layer] - MIN_SPACING[layer]
             odb.dbSBox_create(swire, tech_db.findLayer(layer), x1 - grow, y1 - grow, x2 + grow, y2 + grow, "NONE")
         net.clearGuides()
@@ -345,9 +344,37 @@ for name in routed:
     if not all_guides[name]:
         sys.exit(f"eco_route: net {name} has no global route guides")
 held_names = sorted(release_shapes)
+
+# From pass 2 on, every held M2/M3 shape inside the guides of the nets routed
+# is held grown, so that no new corner conflict can arise along them; shapes
+# near those nets' pins stay as they are, since a grown shape there can meet
+# a fixed pin access and leave a violation that the router cannot mend
+PIN_KEEP = 100
+zone_grown = {}
+if PASS > 1:
+    guide_boxes = []
+    keep_boxes = []
+    for name in routed:
+        for _, box, _, _, _, _ in all_guides[name]:
+            guide_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for iterm in block.findNet(name).getITerms():
+            box = iterm.getBBox()
+            keep_boxes.append((box.xMin() - PIN_KEEP, box.yMin() - PIN_KEEP, box.xMax() + PIN_KEEP, box.yMax() + PIN_KEEP))
+    guide_grid = {}
+    for index, box in enumerate(guide_boxes):
+        for cell in grid_cells(box, 0):
+            guide_grid.setdefault(cell, []).append(box)
+    for name in held_names:
+        for entry in release_shapes[name]:
+            for layer, rect in layer_rects(entry):
+                near = {box for cell in grid_cells(rect, 0) for box in guide_grid.get(cell, ())}
+                if near and overlaps(rect, near) and not overlaps(rect, keep_boxes):
+                    zone_grown.setdefault(name, []).append((layer, rect))
+print(f"eco_route: pass {PASS}: {sum(len(items) for items in zone_grown.values())} held shapes grown "
+      "inside the guides of the nets routed")
 held = hold(held_names)
 print(f"eco_route: pass {PASS}: {len(routed)} nets routed, {len(held)} held, "
-      f"{sum(len(items) for items in grown.values())} held shapes grown")
+      f"{sum(len(items) for items in grown.values())} clock shapes grown")
 
 # The release routing left preferred access points on every pin, and the
 # router stops (signal 11) writing its own over them on held nets' pins;
@@ -386,23 +413,26 @@ conflicts = corner_conflicts(routed, held_rects)
 count = sum(len(items) for items in conflicts.values())
 print(f"eco_route: pass {PASS}: {count} held shapes of {len(conflicts)} nets within the M2/M3 "
       "corner spacing of new shapes")
-# The next pass routes only the nets of each conflict, and holds every
-# other wire, those of this pass included, so the nets routed shrink from
-# pass to pass.  A held signal net in conflict is routed there with the new
-# net, so that the router judges the pair; a held clock net keeps its wire
-# and gets grown copies of its shapes in conflict.
+# The next pass routes only the new net of each conflict, and holds every
+# other wire, those of this pass included, with the held shapes along its
+# guides grown.  A conflict at a held shape that was not grown in this pass
+# (pass 2 on: one beside a pin of the nets routed) routes the held signal
+# net too, so that the router judges the pair; a held clock net is never
+# routed and gets a grown copy of its shape in conflict instead.
 next_routed = set()
 for held_name, items in sorted(conflicts.items()):
     held_net = block.findNet(held_name)
     clock = held_net.getSigType() == "CLOCK" or held_net.getNonDefaultRule() is not None
     for new_name, layer, rect in items:
+        pair = PASS > 1 and not clock and (layer, rect) not in zone_grown.get(held_name, [])
+        action = "grown" if clock else ("both routed next" if pair else "new net routed next")
         print(f"eco_route: corner {layer} {held_name} and {new_name} near "
-              f"{rect[0] / 1000:.3f} {rect[1] / 1000:.3f} um, {'grown' if clock else 'both routed next'}")
+              f"{rect[0] / 1000:.3f} {rect[1] / 1000:.3f} um, {action}")
         next_routed.add(new_name)
         if clock and (layer, rect) not in grown.get(held_name, []):
             grown.setdefault(held_name, []).append((layer, rect))
-    if not clock:
-        next_routed.add(held_name)
+        if pair:
+            next_routed.add(held_name)
 routed_all = sorted(routed_before | routed_set)
 with open(GROWN, "w") as handle:
     json.dump({name: [[layer, list(rect)] for layer, rect in items] for name, items in sorted(grown.items())},
