@@ -110,3 +110,12 @@ column.
      - 0
      - 0
      - 9,326
+   * - 11-held-wire-eco.rst
+     - cd90164 (1.0 rebuilt at f9ea92d)
+     - 1.0 rebuilt and signed off again: SIGNOFF PASS; held-wire ECO routing: margins kept, SIGNOFF FAIL on 2 and 4 corner-spacing violations
+     - +30.1 (1.0 rebuild, extracted)
+     - 0
+     - +13.1 (FF, 1.0 rebuild)
+     - 0
+     - 0
+     - 9,325

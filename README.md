@@ -33,8 +33,19 @@ registers and the ten removed gates as its listed exceptions.
 
 Run 10 (runs/10-mask-hold-eco.rst) built the ECO with `make eco` at c25c3f3 on the run 08 databases and signed it off
 at 3a4f69c: **SIGNOFF PASS** (29 passed, [frozen] judged and passed: 21 cells added, 10 removed, none moved or
-resized), and every own check passed on the ECO database. The setup margin at SS fell from +37.5 to +28.1 ps, below the +30 ps that release 1.1 must
-keep (section Open below), so release 1.1 has not been made.
+resized), and every own check passed on the ECO database. Its routing removed every signal wire and routed all nets
+again, and the setup margin at SS fell from +37.5 to +28.1 ps, below the +30 ps that release 1.1 must keep.
+
+Run 11 (runs/11-held-wire-eco.rst) added a second ECO routing, `make eco ECO_ROUTE=held` (flow/eco_route.py), which
+holds every release wire and routes only the changed nets and the nets beside the new cells, with passes that keep the
+M2/M3 corner rule that the router does not apply against held wires. On the run 08 database it kept the release
+margins (setup SS +37.5 ps after one pass and +37.6 ps after seven; hold FF +13.9 and +13.1 ps). Its passes converge against the script's own corner check, but sign-off's routing check still finds 2
+(run 08 database) and 4 (run 11's rebuild) corner-spacing violations between new and held wires, so that routing is
+not signed off and is not the default. The same run rebuilt release 1.0 in a fresh clone of
+f9ea92d with an empty build folder; `make signoff` there signed it off again (**SIGNOFF PASS**, 28 passed, every own
+check passing, at 43e02d6), with setup at SS of +30.1 ps, since detailed routing did not repeat run 08's. Release 1.1
+has not been made: its single `make signoff` run, `make handoff` and `--release` on one commit remain (about four
+hours on this machine). `make eco` still routes as run 10 did (ECO_ROUTE=full), the method that has been signed off.
 
 | item | state |
 |---|---|
@@ -48,18 +59,26 @@ keep (section Open below), so release 1.1 has not been made.
 | own checks: scan shift, BIST on the netlist, four-state reset, targets | pass on the final netlist (run 08) |
 | hand-off views (`make handoff`) | release 1.0: built and read back, 18 files (run 08); from the ECO database: built and read back, 18 files (run 10, 8c7f73a) |
 | mask-hold ECO: patch, stage, sign-off configuration, bench case | landed; SIGNOFF PASS with [frozen] judged and own checks pass (run 10) |
+| ECO routing with the release wires held (`ECO_ROUTE=held`) | in development: keeps the setup margin (+37.6 ps on run 08, +30.1 ps on run 11's rebuild); SIGNOFF FAIL on routing, 2 and 4 corner-spacing violations (run 11) |
 | release 1.1 (clean-checkout `make signoff`, `make handoff`, `--release` on the ECO) | open |
 
 Open, each written down in the documents:
 
-- Setup at SS on the ECO database is +28.1 ps (run 10) against the +30 ps that release 1.1 must keep. The worst path
-  is the one of release 1.0: g_engine[1] list_store write_count[0] through two BUFx2 that each drive 40 shadow bits
-  at 200 ps slew. Its slack follows the routing of its wires: +37.5 ps in run 08, +31.1 ps in a rebuild of 566646d
-  on another machine, +28.1 ps after the ECO rerouted every net. The next step is to split that load and to route the
-  ECO without touching the release wires.
-- Rebuilds repeat exactly on one machine at 8 threads (two ECO routings of run 10 matched at every iteration), but a
-  rebuild on another machine parted in detailed routing. Across the two builds of release 1.0 the margins spread from
-  +31.1 to +37.5 ps (setup at SS) and +12.9 to +13.9 ps (hold at FF); the lower figures are the ones a rebuild keeps.
+- Setup at SS: release 1.1 must keep +30 ps. The worst path is one register, g_engine[1] list_store
+  write_count[0], through the shadow list's row decode and two BUFx2 of 40 loads each at 200 ps slew, and its slack follows the routing of its
+  wires: +37.5 ps in run 08, +31.1 ps in a rebuild of 566646d elsewhere, +30.1 ps in run 11's rebuild on this machine,
+  +28.1 ps after run 10's full reroute of the ECO. The held-wire routing keeps the slack of the database that it starts
+  from, so the margin of release 1.1 is that of its own 1.0 build. Splitting that load (a second decode gate or a
+  stronger buffer on each group of 40 shadow bits) would take it off the routing; it is not done: the scripts of
+  release 1.0 stay as they are, and adding the buffers in the ECO has not been tried.
+- Rebuilds of release 1.0 repeat synthesis, placement, the clock tree and global routing, but not detailed routing,
+  even on one machine at 8 threads (run 11: iteration 0 had 14,150 violations against run 08's 13,960). Across the
+  three builds the margins spread from +30.1 to +37.5 ps (setup at SS) and +12.9 to +13.9 ps (hold at FF); the lower
+  figures are the ones a rebuild keeps.
+- The router keeps its minimum spacing from held (special) wiring but not the M2/M3 corner rules; the held-wire
+  routing checks corner-to-corner gaps below 20 nm itself between new and held shapes, but sign-off still found pairs
+  with corners 26 by 18 nm and 18 by 14 nm apart (run 11), so that own check misses some violations and the held
+  routing is not signed off.
 - The Liberty abstracts of release 1.0 read up to 23.3 ps better than the derated netlist at the LLR ports (no
   derates, one clock-to-output arc per output). `make handoff` now writes each corner's port timing from figures
   measured on the derated netlist, with early and late output arcs, and fails when any port check differs by more
@@ -139,7 +158,7 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 | `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/; `SYNTH_PARAMETERS="IDCODE_MANUFACTURER=11'h0A5"` sets top parameters |
 | `make signoff` | the flow to GDS, `signoff run` on every check, the own checks, then the same for the ECO (`make eco-signoff`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures, and the floorplan and scan target check on the final database |
-| `make eco` | the mask-hold ECO on the routed release database into build/eco/: patched sources, synthesis, cone edits and placement, routing, finishing, GDS |
+| `make eco` | the mask-hold ECO on the routed release database into build/eco/: patched sources, synthesis, cone edits and placement, routing, finishing, GDS; `ECO_ROUTE=held` routes only the changed nets with every release wire held (runs/11-held-wire-eco.rst), the default `full` routes every net again |
 | `make eco-signoff` | `make eco`, `signoff run signoff/mildura_ldec_eco.toml`, then the own checks on the ECO database (`make eco-own-checks`) |
 | `make handoff` | the hand-off views of the ECO database into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
 
