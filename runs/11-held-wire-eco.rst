@@ -40,7 +40,10 @@ It is a development run: the release run of 1.1 (one ``make signoff SIGNOFF_FLAG
      - cd90164
      - route converged in 6 passes (conflicts 33, 8, 5, 1, 1, 0; 91 nets routed; 898 s), ECO sign-off SIGNOFF FAIL:
        routing, 4 M3 corner-spacing violations (two with a held clock net); setup SS +30.1 ps (equal to this 1.0 build),
-       hold FF +13.1 ps; every other check that had reported by the end of the run passed
+       hold FF +13.1 ps; 29 passed, [frozen] judged and passed (cells_added 21, cells_removed 10, cells_resized 0,
+       cells_moved 0, nets_rerouted 95); IR drop VDD 1.17%, VSS 2.05%; own checks on that ECO database all pass (scan
+       shift on 16 chains, BIST on the netlist 3 of 3 runs, four-state reset on RTL and netlist, targets 16 of 16,
+       check_targets 0 missed, TAP unit testbench 43 passed)
 
 1 Release 1.0 rebuilt
 =====================

@@ -88,8 +88,8 @@ Open, each written down in the documents:
 - The hand-off's shift SDC now holds scan_en at the scan flops and leaves the clock gates' test enables free, so
   OpenSTA times the 4,096 registers behind the gates (worst shift slack equal to sign-off's on the release 1.0
   database); 256 gate test-enable pins and 2 reset synchronizer inputs stay unconstrained.
-- CI from a clean clone of 8c7f73a with an empty HOME: 18 passed, 0 failed in 1,066 s (the ECO bench, mutants and
-  TAP unit testbench are new steps).
+- CI from a clean clone of 72d23ba with an empty HOME: 18 passed, 0 failed (about 22 minutes, beside the last run 11
+  sign-off).
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - Release 1.0 still leaves the BIST mask to the test program while start is 1 (fixed by the ECO for 1.1). The GDS
