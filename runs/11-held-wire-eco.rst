@@ -200,7 +200,9 @@ corner-to-corner gaps below 20 nm as the script's check models the rule: the nea
 (M2, 31.6 nm diagonal) and 18 nm by 14 nm apart (M3, 22.8 nm diagonal). The rule that sign-off applies there is
 therefore wider than that model (the EOLKEEPOUT CORNERONLY rule of M2 and M3, 31 nm forward and 12.5 nm to the side,
 was checked by hand against the first pair and does not reach it either), so the own check cannot yet be trusted to
-find every such pair, and the held method is not signed off.
+find every such pair, and the held method is not signed off. Of the five pairs measured in this run (three after one
+pass, two after seven), four have both gaps below 20 nm (18 by 2, 18 by 2, 8 by 18 and 18 by 14 nm), which a check of
+max(dx, dy) below 20 nm would find; the M2 pair at 26 by 18 nm fits neither model. That wider check was not tried.
 
 3 State at the end of the run
 =============================
