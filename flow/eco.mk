@@ -84,13 +84,13 @@ $(ECO_BUILD)/place.odb: $(ECO_BUILD)/place.stamp
 	$(BACKEND_OPENROAD) -log $(ECO_BUILD)/place.log flow/eco_place.tcl; \
 	status=$$?; echo "eco: place took $$(( $$(date +%s) - start )) s"; exit $$status
 
-# Two routing methods.  full (the default, the one signed off): every signal
-# wire is removed and all nets are routed again from the guides.  held (in
-# development, see runs/11): every release wire is held and only the changed
-# nets are routed, with passes against the M2/M3 corner rule; it keeps the
-# release margins but its passes do not converge yet.  The stamp names the
-# script, so a change of method reroutes.
-ECO_ROUTE ?= full
+# Two routing methods.  held (the default): every release wire is held and
+# only the changed nets and their neighbours are routed, in passes that the
+# router's checker ends (flow/eco_route.py); the release margins stay.  full:
+# every signal wire is removed and all nets are routed again from the guides
+# (flow/eco_route.tcl, signed off in run 10; setup at SS fell by about 9 ps).
+# The stamp names the script, so a change of method reroutes.
+ECO_ROUTE ?= held
 ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPT  := flow/eco_route.py
 ECO_ROUTE_COMMAND  = $(PYTHON) flow/eco_route.py --threads $(BACKEND_THREADS) $(ECO_BUILD) > $(ECO_BUILD)/route.log 2>&1
