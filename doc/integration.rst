@@ -10,6 +10,12 @@ placed over it. The ports, the register map and the TAP registers are specified 
 Measured figures below come from run 08 of the run log, the full sign-off of release 1.0 from a clean checkout
 (flow at commit 83f1380). Figures that rest on the typical-only SRAM views are marked as estimates.
 
+Release 1.1 (run 12, commit ec0cdf1) is the release 1.0 layout with the mask-hold ECO: 21 cells added and 10 removed
+by the TAP, 92 nets rerouted, every other wire, cell and clock as in its 1.0 build. Its sign-off figures differ from
+run 08's by at most 1.3 ps in slack, 1.0 ps in port-register spread and 0.2 ps in tck insertion (runs/12-release-1.1.rst,
+Table 4); the views of the hand-off are built from the release 1.1 database, and Table 14's comparison was repeated on
+it (within 0.02 ps on all 4,248 port checks).
+
 1 Clocks
 ========
 

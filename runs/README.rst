@@ -119,3 +119,12 @@ column.
      - 0
      - 0
      - 9,325
+   * - 12-release-1.1.rst
+     - ec0cdf1 (1.0 built at 65f5235)
+     - release 1.1: 1.0 rebuilt, SIGNOFF PASS; held-wire ECO, SIGNOFF PASS with [frozen] judged; hand-off 18 views; --release SIGNOFF PASS
+     - +37.7 (extracted)
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 9,326

@@ -1,31 +1,31 @@
 name,figure,value
 mildura_ldec,bench_latency_max_cycles,78
 mildura_ldec,bench_throughput_mbps,3181.34
-mildura_ldec,cell_area_um2,9325.35
+mildura_ldec,cell_area_um2,9325.28
 mildura_ldec,core_area_um2,26074.1
 mildura_ldec,die_area_um2,27549.9
 mildura_ldec,excepted_endpoints,1676
 mildura_ldec,exceptions,28
-mildura_ldec,hold_slack_ns,0.013882
+mildura_ldec,hold_slack_ns,0.013411
 mildura_ldec,max_delays_ns,0.943
 mildura_ldec,period_ns,0.943
-mildura_ldec,power_mw,67.943
-mildura_ldec,setup_slack_ns,0.037527
+mildura_ldec,power_mw,67.9419
+mildura_ldec,setup_slack_ns,0.03769
 mildura_ldec,synth_cells,49182
 mildura_ldec,timed_endpoints,96836
-mildura_ldec,wire_length_um,359465
+mildura_ldec,wire_length_um,359416
 mildura_ldec_eco,bench_latency_max_cycles,78
 mildura_ldec_eco,bench_throughput_mbps,3181.34
-mildura_ldec_eco,cell_area_um2,9326.2
+mildura_ldec_eco,cell_area_um2,9326.13
 mildura_ldec_eco,core_area_um2,26074.1
 mildura_ldec_eco,die_area_um2,27549.9
 mildura_ldec_eco,excepted_endpoints,1676
 mildura_ldec_eco,exceptions,28
-mildura_ldec_eco,hold_slack_ns,0.01268
+mildura_ldec_eco,hold_slack_ns,0.013413
 mildura_ldec_eco,max_delays_ns,0.943
 mildura_ldec_eco,period_ns,0.943
-mildura_ldec_eco,power_mw,67.9456
-mildura_ldec_eco,setup_slack_ns,0.028117
+mildura_ldec_eco,power_mw,67.9421
+mildura_ldec_eco,setup_slack_ns,0.03766
 mildura_ldec_eco,synth_cells,49891
 mildura_ldec_eco,timed_endpoints,96836
-mildura_ldec_eco,wire_length_um,359482
+mildura_ldec_eco,wire_length_um,359476
