@@ -68,6 +68,8 @@ Open, each written down in the documents:
   checker's tile-edge markers left out; those 356 markers were not examined one by one.
 - The hand-off's shift SDC leaves 256 gate test-enable pins and 2 reset synchronizer inputs unconstrained (4,096
   registers behind the gates are timed; worst shift slack equal to sign-off's on the release 1.0 database).
+- CI from a clean clone of ec0cdf1 with an empty HOME: 18 passed, 0 failed (about 45 minutes, beside the 1.0 build's
+  routing); later commits change only documents and records.
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - The GDS references the SRAM macros without their layout, which the chip merges.
