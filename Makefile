@@ -22,6 +22,8 @@ export TMPDIR ?= /tmp
 -include tests/tap/tap.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/vt.mk
+-include flow/vt_checks.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -68,10 +70,12 @@ own-checks:
 	done; \
 	exit $$status
 
-# Release 1.0 first, then the ECO on its routed database
+# Release 1.0 first, then the ECO on its routed database, then the
+# threshold-voltage swap on the ECO database
 signoff: backend
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mildura_ldec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory vt-signoff || status=1; \
 	exit $$status

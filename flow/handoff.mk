@@ -2,7 +2,8 @@
 # handoff.mk  Hand-off views of the block, each read back once
 # ----------------------------------------------------------------------------
 
-HANDOFF_FROM     ?= build/eco
+HANDOFF_FROM     ?= build/vt
+HANDOFF_STAGE    ?= vt
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_BUMPS    ?= signoff/bumps.toml
 HANDOFF_ODB      := $(HANDOFF_FROM)/final.odb
@@ -43,10 +44,14 @@ handoff_record = printf '%s\t%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" \
 # Views
 # ----------------------------------------------------------------------------
 
-# The database is not a prerequisite, so that these targets never start the
-# flow; every view is rebuilt from the database on each run
-.PHONY: handoff handoff-gds handoff-netlist handoff-lef handoff-pins handoff-scan handoff-bist
-handoff: handoff-gds handoff-netlist handoff-lef handoff-pins handoff-scan handoff-bist handoff-timing
+# make handoff builds the stage that HANDOFF_FROM holds first (the swap, or
+# HANDOFF_STAGE=eco with HANDOFF_FROM=build/eco). The views themselves never
+# start the flow, and every view is rebuilt from the database on each run.
+.PHONY: handoff handoff-views handoff-gds handoff-netlist handoff-lef handoff-pins handoff-scan handoff-bist
+handoff: $(HANDOFF_STAGE)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: handoff-gds handoff-netlist handoff-lef handoff-pins handoff-scan handoff-bist handoff-timing
 	$(PYTHON) flow/handoff/views_manifest.py $(HANDOFF_DIR)
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -91,9 +96,9 @@ handoff-scan:
 	    --scan $(HANDOFF_DIR)/scan_chains.txt --chains $(HANDOFF_FROM)/scan_chains.txt)
 	@$(call handoff_record,scan shift results,scan_chains.txt,Python against the chain list)
 
-# BIST of the ECO database, with its mask-hold run
+# BIST of the handed-off database from the ECO's sources, with the mask-hold run
 handoff-bist:
 	@$(call handoff_begin,bist.txt)
-	$(MAKE) --no-print-directory eco-bist-netlist HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory vt-bist-netlist VT_CHECKED=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 	@$(call handoff_check,bist.txt,$(PYTHON) flow/handoff/views_results.py --bist $(HANDOFF_DIR)/bist.txt)
 	@$(call handoff_record,BIST results,bist.txt,Python table parse)

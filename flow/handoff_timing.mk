@@ -2,10 +2,10 @@
 # handoff_timing.mk  Timing views of the block and their read-back
 # ----------------------------------------------------------------------------
 
-HANDOFF_FROM            ?= build/eco
+HANDOFF_FROM            ?= build/vt
 HANDOFF_DIR             ?= build/handoff
 HANDOFF_READBACK        ?= $(HANDOFF_DIR)/readback
-HANDOFF_SIGNOFF_REPORT  ?= build/signoff/mildura_ldec_eco/report.json
+HANDOFF_SIGNOFF_REPORT  ?= build/signoff/mildura_ldec_vt/report.json
 
 TIMING_WORK              = $(HANDOFF_DIR)/timing
 TIMING_THREADS          := 4

@@ -75,6 +75,16 @@ step eco-bench    signoff_step build/ci/eco_bench.log   --config "$ECO_CONFIG" -
 step eco-mutants  signoff_step build/ci/eco_mutants.log --config "$ECO_CONFIG" --only mutants --out build/signoff/ci_eco_mutants
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swap configuration
+# ----------------------------------------------------------------------------
+
+# The swap reuses the ECO's sources, so its bench is the ECO's; only the
+# configuration itself and its lock are checked without a layout
+VT_CONFIG=signoff/mildura_ldec_vt.toml
+step vt-validate  signoff validate "$VT_CONFIG"
+step vt-lock      signoff_step build/ci/vt_lock.log --config "$VT_CONFIG" --only lock --out build/signoff/ci_vt_lock
+
+# ----------------------------------------------------------------------------
 # Flow through placement
 # ----------------------------------------------------------------------------
 

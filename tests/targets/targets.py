@@ -9,6 +9,7 @@ import json
 import os
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -45,6 +46,18 @@ VT_NAMES = ("RVT", "LVT", "SLVT")
 LIBERTY_GROUPS = ("INVBUF_{vt}_{corner}_nldm_220122", "SIMPLE_{vt}_{corner}_nldm_211120",
                   "AO_{vt}_{corner}_nldm_211120", "OA_{vt}_{corner}_nldm_211120", "SEQ_{vt}_{corner}_nldm_220123")
 MACROS = ("fakeram_256x128", "fakeram7_256x34")
+
+# Leakage at SS of release 1.1, measured by vt_figures.tcl on the run 12
+# database with the workload activity of run 12's ECO sign-off; the swap must
+# bring each figure to 60% of it
+RELEASE_LEAKAGE_MW = {"std_cell": 0.7395, "macro": 1.2890, "total": 2.0285}
+LEAKAGE_SHARE = 0.60
+
+# Setup endpoints within 10 and 30 ps of the swap's 40 ps guard at SS
+SETUP_GUARD_PS = 40.0
+ENDPOINT_BOUNDS_PS = (50, 70)
+VT_FIGURES = ROOT / "tests/targets/vt_figures.tcl"
+VT_FIGURES_TIMEOUT_S = 3600
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -88,16 +101,16 @@ def utilization(block):
     return 100.0 * used / core_area if core_area > 0 else None
 
 
-def slvt_share(block):
-    cells = 0
-    slvt = 0
+def vt_counts(block):
+    """Standard cells of each threshold-voltage flavour, taps and fill left out."""
+    counts = dict.fromkeys(VT_NAMES + ("other",), 0)
     for instance in block.getInsts():
         master = instance.getMaster()
         if master.isBlock() or PHYSICAL_ONLY.match(master.getName()):
             continue
-        cells += 1
-        slvt += master.getName().endswith("_SL")
-    return (100.0 * slvt / cells, slvt, cells) if cells else (None, 0, 0)
+        suffix = master.getName().rsplit("_", 1)[-1]
+        counts[{"R": "RVT", "L": "LVT", "SL": "SLVT"}.get(suffix, "other")] += 1
+    return counts
 
 
 # ----------------------------------------------------------------------------
@@ -187,6 +200,34 @@ def clock_figures(odb_path, sdc, spef, work, threads):
 
 
 # ----------------------------------------------------------------------------
+# Leakage and near-critical endpoints at SS
+# ----------------------------------------------------------------------------
+
+def vt_figures(odb_path, spef, activity, result, threads):
+    """Figures of one database from vt_figures.tcl in its own session; leakage only with an activity file."""
+    environment = dict(os.environ, VT_FIGURES_ODB=str(odb_path), VT_FIGURES_SPEF=str(spef),
+                       VT_FIGURES_ACTIVITY=str(activity or ""), VT_FIGURES_RESULT=str(result),
+                       VT_FIGURES_BOUNDS_PS=" ".join(str(bound) for bound in ENDPOINT_BOUNDS_PS))
+    result.parent.mkdir(parents=True, exist_ok=True)
+    result.unlink(missing_ok=True)
+    log = result.with_suffix(".log")
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(VT_FIGURES)]
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=VT_FIGURES_TIMEOUT_S).returncode
+        except subprocess.TimeoutExpired:
+            raise RuntimeError(f"no result within {VT_FIGURES_TIMEOUT_S} s, see {log}")
+    if status != 0 or not result.exists():
+        raise RuntimeError(f"OpenROAD stopped with status {status}, see {log}")
+    figures = {}
+    for line in result.read_text().splitlines():
+        name, value = line.split()
+        figures[name] = float(value)
+    return figures
+
+
+# ----------------------------------------------------------------------------
 # Latency from the last bench run
 # ----------------------------------------------------------------------------
 
@@ -206,6 +247,82 @@ def bench_report(pattern):
 
 
 # ----------------------------------------------------------------------------
+# Swap targets
+# ----------------------------------------------------------------------------
+
+def swap_figures(arguments, odb_path, block):
+    spef = arguments.spef or odb_path.with_suffix(".spef")
+    start = arguments.vt_start.resolve() if arguments.vt_start else None
+    start_spef = start.with_suffix(".spef") if start else None
+    work = arguments.work.resolve().parent / "vt"
+
+    # A missing activity file fails the leakage figures, and the endpoints are still counted
+    activity = arguments.activity.resolve() if arguments.activity else None
+    activity_reason = None
+    if activity is None:
+        activity_reason = "no activity file given"
+    elif not activity.exists():
+        activity_reason = f"no activity file {activity}"
+        activity = None
+    print(f"  leakage and endpoints at SS, func mode; activity {activity}")
+
+    reason = None
+    if block is None:
+        reason = f"no design in {odb_path}"
+    elif not spef.exists():
+        reason = f"no parasitics in {spef}"
+    after = {}
+    if reason is None:
+        try:
+            after = vt_figures(odb_path, spef.resolve(), activity, work / "after.txt", arguments.threads)
+        except (RuntimeError, ValueError) as error:
+            reason = f"vt_figures.tcl on {odb_path}: {error}"
+
+    # Leakage against 60% of release 1.1
+    for part, reference in RELEASE_LEAKAGE_MW.items():
+        name = f"leakage_ss_{part}_mw"
+        value = after.get(f"leakage_{part}_mw")
+        limit = LEAKAGE_SHARE * reference
+        if value is None:
+            missing(name, f"<={limit:.4f}", reason or activity_reason or f"vt_figures.tcl gave no leakage_{part}_mw")
+        else:
+            print(f"  {name}: release 1.1 {reference:.4f} mW, now {100.0 * value / reference:.1f}% of it")
+            target(name, f"{value:.4f}", f"<={limit:.4f}", value <= limit)
+
+    # Endpoints near the guard, before and after the swap
+    before = {}
+    start_reason = None
+    if start is None:
+        start_reason = "no start database given"
+    elif not start.exists() or not start_spef.exists():
+        start_reason = f"no database and parasitics at {start}"
+    else:
+        try:
+            before = vt_figures(start, start_spef, None, work / "before.txt", arguments.threads)
+        except (RuntimeError, ValueError) as error:
+            start_reason = f"vt_figures.tcl on {start}: {error}"
+    print(f"  release 1.1 database {start}")
+    for bound in ENDPOINT_BOUNDS_PS:
+        name = f"setup_endpoints_ss_under_{bound}ps"
+        key = f"endpoints_under_{bound}_ps"
+        if key not in after:
+            missing(name, "report", reason or f"vt_figures.tcl gave no {key}")
+        elif key not in before:
+            missing(name, "report", start_reason or f"vt_figures.tcl gave no {key} for {start}")
+        else:
+            target(name, f"{after[key]:.0f} (release 1.1: {before[key]:.0f})", "report", True)
+
+    # The swap may not take the worst endpoint below the guard, nor below release 1.1 where it already was
+    name = "setup_worst_ss_ps"
+    if "worst_setup_ps" not in after or "worst_setup_ps" not in before:
+        missing(name, f">={SETUP_GUARD_PS:.0f}", reason or start_reason or "no worst setup slack")
+    else:
+        floor = min(SETUP_GUARD_PS, before["worst_setup_ps"])
+        target(name, f"{after['worst_setup_ps']:.2f} (release 1.1: {before['worst_setup_ps']:.2f})", f">={floor:.2f}",
+               after["worst_setup_ps"] >= floor)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -218,6 +335,8 @@ def main():
     parser.add_argument("--reports", default="build/signoff/*/report.json")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/lib")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--vt-start", type=Path, help="database that the threshold-voltage swap started from")
+    parser.add_argument("--activity", type=Path, help="activity file of this configuration's sign-off run")
     arguments = parser.parse_args()
 
     odb_path = arguments.odb.resolve()
@@ -239,6 +358,8 @@ def main():
     block = load_block(odb_path) if odb_path.exists() else None
     if block is None:
         missing("utilization_pct", "report", f"no design in {odb_path}")
+        for name in ("rvt_share_pct", "lvt_share_pct"):
+            missing(name, "report", f"no design in {odb_path}")
         missing("slvt_share_pct", f"<={SLVT_SHARE_PCT:.0f}", f"no design in {odb_path}")
     else:
         value = utilization(block)
@@ -246,11 +367,17 @@ def main():
             missing("utilization_pct", "report", "the core has no area")
         else:
             print(f"FIGURE utilization_pct {value:.2f} (this database; the target applies at the floorplan)")
-        share, slvt, cells = slvt_share(block)
-        if share is None:
+        counts = vt_counts(block)
+        cells = sum(counts.values())
+        if not cells:
+            for name in ("rvt_share_pct", "lvt_share_pct"):
+                missing(name, "report", "no standard cells")
             missing("slvt_share_pct", f"<={SLVT_SHARE_PCT:.0f}", "no standard cells")
         else:
-            print(f"  slvt_share_pct: {slvt} of {cells} standard cells are SLVT")
+            print("  standard cells: " + ", ".join(f"{counts[name]} {name}" for name in counts) + f" of {cells}")
+            for name in ("RVT", "LVT"):
+                target(f"{name.lower()}_share_pct", 100.0 * counts[name] / cells, "report", True)
+            share = 100.0 * counts["SLVT"] / cells
             target("slvt_share_pct", share, f"<={SLVT_SHARE_PCT:.0f}", share <= SLVT_SHARE_PCT)
 
     # Clock trees at both corners
@@ -285,6 +412,10 @@ def main():
                 missing(name, f"<={insertion_limit:.1f}", reason or "OpenSTA reported no latency")
             else:
                 target(name, insertion, f"<={insertion_limit:.1f}", insertion <= insertion_limit)
+
+    # Threshold-voltage swap: leakage of this database, endpoints of both
+    if arguments.vt_start or arguments.activity:
+        swap_figures(arguments, odb_path, block)
 
     # Latency from the newest bench run
     found = bench_report(arguments.reports)
