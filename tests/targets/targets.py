@@ -264,7 +264,7 @@ def swap_figures(arguments, odb_path, block):
     elif not activity.exists():
         activity_reason = f"no activity file {activity}"
         activity = None
-    print(f"  leakage and endpoints at SS, func mode; activity {activity}")
+    print(f"  leakage and endpoints at SS, func mode; activity {arguments.activity}")
 
     reason = None
     if block is None:
