@@ -760,6 +760,18 @@ typical corner. The macros alone give about 0.75 W/mm2 over the die at 1.25 time
 11,800 scan flops take about 12 mW, so the drop is estimated at the first placed run before the M8 and M9 straps are sized. The
 power and IR figures rest on the abstract SRAM models and are estimates.
 
+Synthesis maps the logic to LVT and SLVT cells and the flops, clock gates, taps and ties to RVT. From release 1.2 a
+leakage recovery step on the routed database moves each standard cell to the highest threshold voltage of its
+footprint (SLVT, then LVT, then RVT) for which every path through it keeps at least 40 ps of setup slack at SS in each
+of the four modes of section 10, and for which slew, capacitance and fanout stay within the Liberty and SDC limits.
+The guard is the setup margin that the flow's hold repair keeps at global route, 10 ps above the 30 ps floor of the
+release goals. Paths that start below the guard keep their cells, so the worst setup slack of the block stays that of
+the database the step starts from. Hold must stay at least 10 ps at SS, TT and FF in every mode. Clock tree buffers
+and clock gates keep their threshold voltage because skew and insertion delay are signed off as built. The
+synchronizer flops keep theirs because a higher threshold voltage lengthens their resolution time. Lockup latches,
+macros, taps, ties and filler are not swapped. Every pair of flavours that the step uses has the same size, pin shapes
+and obstructions in the kit's LEF, so the step changes masters only and no cell or wire moves.
+
 14 Verification
 ===============
 

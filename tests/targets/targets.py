@@ -48,9 +48,11 @@ LIBERTY_GROUPS = ("INVBUF_{vt}_{corner}_nldm_220122", "SIMPLE_{vt}_{corner}_nldm
 MACROS = ("fakeram_256x128", "fakeram7_256x34")
 
 # Leakage at SS of release 1.1, measured by vt_figures.tcl on the run 12
-# database with the workload activity of run 12's ECO sign-off; the swap must
-# bring each figure to 60% of it
+# database with the workload activity of run 12's ECO sign-off. The total and
+# the standard cells must come to 60% of it. The macros' figure is reported
+# only, since it comes from their typical-only Liberty and no swap reaches it.
 RELEASE_LEAKAGE_MW = {"std_cell": 0.7395, "macro": 1.2890, "total": 2.0285}
+LEAKAGE_BOUNDED = ("std_cell", "total")
 LEAKAGE_SHARE = 0.60
 
 # Setup endpoints within 10 and 30 ps of the swap's 40 ps guard at SS
@@ -282,12 +284,12 @@ def swap_figures(arguments, odb_path, block):
     for part, reference in RELEASE_LEAKAGE_MW.items():
         name = f"leakage_ss_{part}_mw"
         value = after.get(f"leakage_{part}_mw")
-        limit = LEAKAGE_SHARE * reference
+        limit = f"<={LEAKAGE_SHARE * reference:.4f}" if part in LEAKAGE_BOUNDED else "report"
         if value is None:
-            missing(name, f"<={limit:.4f}", reason or activity_reason or f"vt_figures.tcl gave no leakage_{part}_mw")
+            missing(name, limit, reason or activity_reason or f"vt_figures.tcl gave no leakage_{part}_mw")
         else:
             print(f"  {name}: release 1.1 {reference:.4f} mW, now {100.0 * value / reference:.1f}% of it")
-            target(name, f"{value:.4f}", f"<={limit:.4f}", value <= limit)
+            target(name, f"{value:.4f}", limit, part not in LEAKAGE_BOUNDED or value <= LEAKAGE_SHARE * reference)
 
     # Endpoints near the guard, before and after the swap
     before = {}
