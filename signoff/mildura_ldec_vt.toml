@@ -182,10 +182,12 @@ max    = 0
 figure = "nets_rerouted"
 max    = 0
 
-# Every swap counts as a resize
+# Every swap counts as a resize.  The plan may swap the 37,444 standard cells
+# of release 1.1 outside the classes that it leaves alone (vt_summary.txt);
+# placement and the clock tree repeat from build to build, so this count does
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 37444
 
 # Leakage at 60% of release 1.1's 1.3734 mW and total power no higher than its
 # 67.94212 mW, both from the power check of run 12
