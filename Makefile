@@ -22,6 +22,7 @@ export TMPDIR ?= /tmp
 -include tests/tap/tap.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/vt.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

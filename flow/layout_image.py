@@ -12,11 +12,18 @@ parser = argparse.ArgumentParser()
 parser.add_argument("boxes_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--palette", choices=("layout", "threshold"), default="layout")
 arguments = parser.parse_args()
 
 # Picture layers and colours
-layers = {"die": (1, 0x303030), "fill": (2, 0xd8d8d8), "cell": (3, 0x4a7fc0), "macro": (4, 0xc8443c), "wire": (5, 0x5a9e3a),
-          "marked": (6, 0xf0a000)}
+if arguments.palette == "layout":
+    layers = {"die": (1, 0x303030), "fill": (2, 0xd8d8d8), "cell": (3, 0x4a7fc0), "macro": (4, 0xc8443c),
+              "wire": (5, 0x5a9e3a), "marked": (6, 0xf0a000)}
+else:
+    # RVT in blue, light where it was already, dark where swapped; the low
+    # thresholds in warm colours and on top, swapped LVT in green
+    layers = {"die": (1, 0x303030), "fill": (2, 0xeeeeee), "macro": (4, 0x808080), "rvt": (7, 0xa9c8e8),
+              "to_rvt": (8, 0x1c3f94), "lvt": (9, 0xf0a000), "to_lvt": (10, 0x2e8b3a), "slvt": (11, 0xe03c31)}
 
 picture = db.Layout()
 picture.dbu = 0.001

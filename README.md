@@ -142,6 +142,7 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 | `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures, and the floorplan and scan target check on the final database |
 | `make eco` | the mask-hold ECO on the routed release database into build/eco/: patched sources, synthesis, cone edits and placement, routing with every release wire held (flow/eco_route.py; `ECO_ROUTE=full` routes every net again, as run 10 did), finishing, GDS |
 | `make eco-signoff` | `make eco`, `signoff run signoff/mildura_ldec_eco.toml`, then the own checks on the ECO database (`make eco-own-checks`) |
+| `make vt` | the threshold swap on the ECO database into build/vt/: footprint check of the SLVT, LVT and RVT pairs (lef_pairs.txt), the swap by setup slack in all four modes at SS with a 40 ps guard (flow/vt_swap.tcl), database, DEF, parasitics and GDS, timing, limits and leakage before and after at SS, TT and FF (vt_report.txt, which fails the stage on a miss), and a picture by threshold flavour (vt.png) |
 | `make handoff` | the hand-off views of the ECO database into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
