@@ -71,12 +71,21 @@ own-checks:
 	done; \
 	exit $$status
 
-# Release 1.0 first, then the ECO on its routed database, then the
-# threshold-voltage swap on the ECO database
-signoff: backend
+# Release 1.0 is signed off while the ECO and the swap are built on its
+# database.  The sign-off runs of the ECO and the swap then follow one another,
+# since a --record run rewrites runs/signoff.csv; the ECO's own checks run
+# beside the swap's sign-off.
+.PHONY: release-signoff
+release-signoff:
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mildura_ldec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory vt-signoff || status=1; \
+	exit $$status
+
+signoff: backend
+	status=0; \
+	$(MAKE) --no-print-directory -j3 release-signoff vt || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j2 eco-own-checks vt-signoff-run || status=1; \
+	$(MAKE) --no-print-directory vt-own-checks || status=1; \
 	exit $$status

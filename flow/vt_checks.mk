@@ -58,8 +58,20 @@ vt-own-checks:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+.PHONY: vt-signoff-run
+vt-signoff-run: vt
+	signoff run $(VT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(VT_SIGNOFF_DIR)
+
 vt-signoff: vt
 	status=0; \
-	signoff run $(VT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(VT_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory vt-signoff-run || status=1; \
 	$(MAKE) --no-print-directory vt-own-checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO sign-off run alone, for the full sign-off's schedule
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-signoff-run
+eco-signoff-run: eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mildura_ldec_eco
