@@ -85,28 +85,3 @@ proc limit_checks {} {
     }
     return $figures
 }
-
-# Leakage of the standard cells and of the macros at the loaded corner, in W
-proc leakage_figures {} {
-    set report [file join $::scratch_dir vt_power.[pid].txt]
-    report_power -scene [lindex [sta::scenes] 0] > $report
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    file delete $report
-
-    set total ""
-    set macro ""
-    foreach line [split $text \n] {
-        if {[regexp {^Total\s+\S+\s+\S+\s+(\S+)} $line -> value]} {
-            set total $value
-        }
-        if {[regexp {^Macro\s+\S+\s+\S+\s+(\S+)} $line -> value]} {
-            set macro $value
-        }
-    }
-    if {$total eq "" || $macro eq ""} {
-        error "vt: report_power gave no leakage lines"
-    }
-    return [list [expr {$total - $macro}] $macro]
-}
