@@ -128,3 +128,12 @@ column.
      - 0
      - 0
      - 9,326
+   * - 13-vt-swap.rst
+     - e3b822f
+     - threshold swap on the 1.1 ECO database (development): 36,253 cells to a higher threshold, report PASS, not signed off
+     - +40.1 (extracted)
+     - 0
+     - +16.2 (FF)
+     - 0
+     - n/a
+     - n/a
