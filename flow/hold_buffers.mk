@@ -2,7 +2,7 @@
 # hold_buffers.mk  Hold buffers that a routed database can spare
 # ----------------------------------------------------------------------------
 
-HOLD_FROM      ?= build/eco
+HOLD_FROM      ?= build/vt
 HOLD_DATABASE  ?= $(HOLD_FROM)/final.odb
 HOLD_SPEF      ?= $(HOLD_FROM)/final.spef
 HOLD_REFERENCE ?= build/flow/cts.odb
