@@ -82,8 +82,11 @@ release-signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The ECO's sources are patched first, since its synthesis names the patched
+# files, which make finds only once they exist
 signoff: backend
 	status=0; \
+	$(MAKE) --no-print-directory eco-src || status=1; \
 	$(MAKE) --no-print-directory -j3 release-signoff vt || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -j2 eco-own-checks vt-signoff-run || status=1; \
