@@ -140,9 +140,33 @@ five-digit leakage (report_power -digits 5); the figures above are from that run
 runs are equal. build/vt/vt.png shows the swapped cells in dark blue, the cells left at LVT (mostly the clock tree) in
 orange, SLVT in red and cells swapped to LVT in green, the last three drawn larger.
 
-5 Not done
+5 Sign-off of the development database
+=======================================
+
+``signoff run signoff/mildura_ldec_vt.toml -j 6`` at f5e9343 on this database (the release 1.0 and ECO databases of
+the development build as the start) passed 28 checks and failed two: goals, on leakage_power_mw alone, and record,
+which had no row for the new configuration yet. Every other goal passed.
+
+.. code-block:: text
+
+    PASS  frozen       27 of 27 items passed, 291 s
+    PASS  electrical   25 of 25 items passed, 1202 s
+    PASS  slack        84 of 84 items passed, 1210 s
+    FAIL  goals        13 of 14 items passed, 0 s
+            fail leakage_power_mw: 1.3095 (at most 0.8241)
+    SIGNOFF FAIL mildura_ldec_vt (not signed off): 28 passed; failed: goals, record
+
+Sign-off gives cells_resized 36,253 with nothing added, removed, moved or rerouted, setup at SS +40.06 ps, hold at
+FF +16.21 ps, power 67.70 mW against 67.94 mW and leakage at TT 1.3095 mW, of which 0.0205 mW is the standard
+cells' (std_cell_leakage_mw, 24% of release 1.1's 0.0844 mW). The ten macros' 1.289 mW, from their typical-only
+Liberty, is above the whole-block bound on its own, so that goal stays pending. The targets script on the same
+database gave standard-cell leakage at SS of 0.2461 mW with the workload's activity, 33.3% of release 1.1's 0.7395
+mW, and 1.5351 mW in all, 75.7% of release 1.1's, which misses its 60% bound for the same reason. The stage's own
+checks read leakage without the workload's activity, so their SS figures in Table 2 differ from the script's.
+
+6 Not done
 ==========
 
-Sign-off was not run on the swapped database, and the own checks (scan shift, BIST on the netlist) were not run on it.
-The branch of the swap that leaves out a differing pair was not exercised, because every pair of the kit is equal.
-The worst slew at SS is 3.8 ps inside its limit after the swap.
+The own netlist checks (scan shift, BIST on the netlist, four-state reset) were not run on this database. The branch
+of the swap that leaves out a differing pair was not exercised, because every pair of the kit is equal. The worst
+slew at SS is 3.8 ps inside its limit after the swap.

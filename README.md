@@ -117,7 +117,7 @@ from `make handoff` on that build. Power figures rest on the typical-only SRAM v
 | tests/ | TAP unit testbench, netlist scan and BIST simulations, four-state reset run, target figures, CI script |
 | constraints/ | one SDC per mode |
 | flow/ | synthesis, floorplan, power grid, placement and later stages, and the hand-off views, under make |
-| signoff/ | sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
+| signoff/ | sign-off configurations of release 1.0, of the ECO and of the threshold swap, and the specification's locked limits |
 | eco/ | RTL and bench patches of the mask-hold ECO, and the design file of its sign-off |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run log, run records and layout pictures |
@@ -132,17 +132,19 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff for release 1.0 and for the ECO sources, the TAP unit testbench of both, the flow through placement with its timing and target checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, vector check, document parse, bench, coverage and mutants through signoff for release 1.0 and for the ECO sources, the TAP unit testbench of both, the flow through placement with its timing and target checks, `signoff run --early` on the placed database, and the validation and lock check of the swap's configuration |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make tap-unit` | the TAP controller unit testbench in Icarus |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make timing`, `make check-targets` | placed timing per mode, and the floorplan and scan target check |
 | `make backend` | scan stitching, clock tree, routing, finishing and GDS into build/flow/; `SYNTH_PARAMETERS="IDCODE_MANUFACTURER=11'h0A5"` sets top parameters |
-| `make signoff` | the flow to GDS, `signoff run` on every check, the own checks, then the same for the ECO (`make eco-signoff`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the flow to GDS, `signoff run` on every check and the own checks for release 1.0, then the same for the ECO and for the threshold swap; release 1.0 is signed off while the ECO and the swap are built, and the ECO's own checks run beside the swap's sign-off; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | scan shift and BIST simulations of the final netlist, the four-state reset simulation, the target figures, and the floorplan and scan target check on the final database |
 | `make eco` | the mask-hold ECO on the routed release database into build/eco/: patched sources, synthesis, cone edits and placement, routing with every release wire held (flow/eco_route.py; `ECO_ROUTE=full` routes every net again, as run 10 did), finishing, GDS |
 | `make eco-signoff` | `make eco`, `signoff run signoff/mildura_ldec_eco.toml`, then the own checks on the ECO database (`make eco-own-checks`) |
 | `make vt` | the threshold swap on the ECO database into build/vt/: footprint check of the SLVT, LVT and RVT pairs (lef_pairs.txt), the swap by setup slack in all four modes at SS with a 40 ps guard (flow/vt_swap.tcl), database, DEF, parasitics and GDS, timing, limits and leakage before and after at SS, TT and FF (vt_report.txt, which fails the stage on a miss), and a picture by threshold flavour (vt.png) |
-| `make handoff` | the hand-off views of the ECO database into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
+| `make vt-signoff` | `make vt`, `signoff run signoff/mildura_ldec_vt.toml`, then the own checks on the swapped database (`make vt-own-checks`: scan shift, BIST on the netlist, four-state reset, targets with leakage at SS and the endpoints near the guard, floorplan and scan targets, and the swap list against sign-off's resize count) |
+| `make handoff` | the hand-off views of the shipped database, build/vt/, into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
+| `make hold-buffers` | an STA count of the route-stage hold buffers that the shipped database could spare with every hold check at least +10 ps at SS, TT and FF, by location (nothing is removed) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
