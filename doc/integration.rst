@@ -16,6 +16,13 @@ run 08's by at most 1.3 ps in slack, 1.0 ps in port-register spread and 0.2 ps i
 Table 4); the views of the hand-off are built from the release 1.1 database, and Table 14's comparison was repeated on
 it (within 0.02 ps on all 4,248 port checks).
 
+Release 1.2 (run 14, commit 5a5b6ca) is the release 1.1 layout with a threshold swap for leakage: 36,431 standard
+cells move to a higher threshold flavour of the same footprint, with no cell moved and no wire changed. Setup at SS
+stays at least 40 ps wherever it was 40 ps or more, and the worst setup and hold slack of the block do not fall.
+Clock insertion and skew are those of release 1.1, since no clock tree cell is swapped. The hand-off views are built
+from the release 1.2 database, and the figures of this document that changed with the swap are given for it in run
+14's record. The hand-off of release 1.2 was started in run 14 and its result is not recorded, so Table 14 still gives the comparison on earlier databases.
+
 1 Clocks
 ========
 
@@ -528,7 +535,12 @@ every 8 clk cycles at 943 ps, which is the full decode rate. Sustained decode po
 each 256x34 and 3 mW for each 256x128 macro added, 18 mW for the ten macros, and the IR drop limit of section 7
 applies at 1.25 times it. The SRAM views are typical-only, so every figure in Table 11 is an estimate.
 
-.. list-table:: Table 11  Power and drop (run 08, estimates)
+Leakage at TT is the sign-off figure. Leakage at SS, 100 C, comes from OpenSTA at the slow corner with the activity
+that sign-off derives from the workload (the targets script). Each macro's view gives 128.9 uW of leakage at every
+corner, so the macros' 1.289 mW is the same at SS and TT and is an estimate. Release 1.2 moves most standard cells to
+RVT, which leaves the macros with most of the block's leakage.
+
+.. list-table:: Table 11  Power and drop (run 14, release 1.2, estimates)
    :header-rows: 1
    :widths: 44 20 36
 
@@ -536,13 +548,19 @@ applies at 1.25 times it. The SRAM views are typical-only, so every figure in Ta
      - value
      - limit
    * - power on the workload, TT
-     - 67.9 mW
+     - 67.70 mW
      -
    * - of which the ten macros
-     - 47.9 mW
+     - 47.89 mW
+     -
+   * - leakage, TT
+     - 1.3093 mW, of which 0.0203 mW standard cells
+     -
+   * - leakage, SS
+     - 1.5332 mW, of which 0.2442 mW standard cells
      -
    * - static IR drop, VDD, bumps as sources
-     - 1.17%
+     - 1.16%
      - 2.4%
    * - static IR drop, VSS, bumps as sources
      - 2.05%
@@ -551,7 +569,7 @@ applies at 1.25 times it. The SRAM views are typical-only, so every figure in Ta
 9 Hand-off views
 ================
 
-``make handoff`` writes the views of Table 12 into build/handoff/ from the final database of the flow in build/flow/.
+``make handoff`` writes the views of Table 12 into build/handoff/ from the shipped database, build/vt/ from release 1.2.
 Each view is read back once by the tool that consumes it, and the make target fails on any error or on any warning
 about a missing object. MANIFEST.txt lists every file with its size and the result of its read-back.
 

@@ -137,3 +137,12 @@ column.
      - 0
      - n/a
      - n/a
+   * - 14-release-1.2.rst
+     - 5a5b6ca
+     - release 1.2 from an empty build: 1.0 and ECO SIGNOFF PASS, swap of 36,431 cells SIGNOFF OPEN on the whole-block leakage goal
+     - +39.4 (extracted)
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - n/a

@@ -12,99 +12,135 @@ The specification, the interface, the integration notes and the design review ta
 
 ## Status
 
-The current release is 1.1, made in run 12 (runs/12-release-1.1.rst) at commit ec0cdf1. In one fresh clone,
-`make signoff SIGNOFF_FLAGS=--record` at ec0cdf1 signed off the release 1.0 database (**SIGNOFF PASS**, 28 passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable, each with its reason), ran the own checks on it,
-built the ECO on it, signed the ECO off (**SIGNOFF PASS**, 29 passed, [frozen] judged and passed; antenna, rebuilt,
-levels, faults and record not applicable) and ran the own checks on the ECO database, all passing. `make handoff` and
-`signoff run signoff/mildura_ldec_eco.toml --release` then ran on that build at ec0cdf1: `make handoff` built and read back all 18 files of the hand-off, and the release run ended **SIGNOFF PASS** (30 passed, the record check included). The
-release 1.0 stages of that clone were built from an empty build folder at 65f5235, whose inputs to those stages are
-those of ec0cdf1 byte for byte, so the `make signoff` at ec0cdf1 rebuilt none of them (the stamps compare content).
+The current release is 1.2, made in run 14 (runs/14-release-1.2.rst) at commit 5a5b6ca. It is **not signed off**:
+its sign-off ends **SIGNOFF OPEN** on one goal that cannot be met as set (below). In one fresh clone,
+`make signoff SIGNOFF_FLAGS=--record` at 5a5b6ca signed off the release 1.0 database (**SIGNOFF PASS**, 28 passed)
+and the release 1.1 ECO built on it (**SIGNOFF PASS**, 29 passed, [frozen] judged and passed), ran the own checks on
+both, all passing, then built the threshold swap on the ECO database and signed it off: 28 checks passed, [frozen]
+judged and passed with no cell added, removed or moved and no wire changed, and the goals check is open on
+leakage_power_mw alone. The own checks on the swapped database pass except the targets script's whole-block leakage
+bound at SS, a listed miss for the same reason. `make handoff` and `signoff run signoff/mildura_ldec_vt.toml --release` were started on that build at 5a5b6ca and had not finished when this record was written, so their results are not recorded here. The release 1.0 stages of that clone were built from
+an empty build folder at f8398fc, whose inputs to those stages are those of 5a5b6ca byte for byte, so the
+`make signoff` at 5a5b6ca rebuilt none of them (the stamps compare content).
 
-What changed since release 1.0, and why:
+The open goal: the release 1.2 configuration asks for the block's leakage at TT to fall to 60% of release 1.1's
+(0.8241 mW of 1.3734 mW, run 12). The ten SRAM macros leak 128.9 uW each in their typical-only Liberty, 1.289 mW in
+all, which is above the bound before any standard cell is counted, and a threshold swap reaches only standard cells.
+The goal stays in the configuration and stands in tb/pending with that reason. The standard cells' share has a goal of
+its own (std_cell_leakage_mw, 60% of release 1.1's 0.0844 mW), which passes at 0.0203 mW.
 
-- BIST_CTRL loads the BIST macro mask only while start, as held before the Update-DR, is 0. In release 1.0 a test
-  program that queued a second run and then rewrote BIST_CTRL with start 1 could change the mask at the clk edge where
-  the queued start fires, since the mask crosses from tck to clk without a synchronizer (design review, finding H6).
-  The change is a functional ECO on the routed release 1.0 database: patches in eco/ that `make eco-src` applies to a
-  copy of the sources, and a scripted stage (`make eco`, flow/eco.mk) that synthesizes the patched RTL, copies the
-  fan-in cones of the ten mask registers into the database by register name (21 cells), removes the 10 gates left
-  without a load, legalizes the new cells with every release cell locked, routes, fills and streams the GDS. The RTL
-  and scripts of release 1.0 are unchanged, and `make signoff` still rebuilds and signs off the 1.0 database first.
-- The ECO is routed with every release wire held (flow/eco_route.py): only the 50 changed nets and the 37 nets beside
-  the new cells are routed, and the router's own checker, run after each pass, sends any net that meets a held wire
-  against a rule it does not apply to held wiring (the M2/M3 corner rule) back for another pass. Three passes here;
-  92 nets rerouted in all. Setup at SS stays that of the 1.0 build (+37.7 ps); run 10's full reroute had lost 9 ps.
-- The hand-off's Liberty abstracts carry each port's timing measured on the derated netlist, with early and late
-  arcs, and `make handoff` fails when any LLR, ring or TAP port check differs from the netlist with derates by more
-  than 2 ps (release 1.0's abstracts read up to 26 ps optimistic). The hand-off's shift SDC times the registers behind
-  the clock gates under OpenSTA.
+What changed in release 1.2, and why:
+
+- Leakage recovery by a threshold swap on the routed release 1.1 database (`make vt`, flow/vt.mk). Each standard cell
+  moves to the highest threshold flavour of its footprint (SLVT, then LVT, then RVT) for which every setup path
+  through it keeps at least 40 ps at SS in all four modes, judged with the extracted parasitics in one OpenSTA session
+  that holds the four modes, and slew and capacitance stay within their limits (specification, section 13). The kit's
+  LEFs give every pair of flavours the same size, pins and obstructions (636 of 636 pairs), so the swap changes
+  masters only: 36,431 cells, no placement or routing step, a new GDS. The clock tree, clock gates, synchronizers,
+  the lockup latch, flops, macros, taps, ties and filler are left alone. SLVT falls from 10.7% to 0.1% of cells and
+  RVT rises from 37.7% to 95.9%; the standard cells' leakage falls to 24% of release 1.1's at TT and to 33% at SS.
+- `make signoff` signs off release 1.0 while the ECO and the swap are built on its database, then the ECO and the
+  swap, each with its own checks; `make handoff` builds the views from the swapped database.
+
+Release 1.1 (run 12) added the mask-hold ECO: BIST_CTRL loads the BIST macro mask only while start, as held before
+the Update-DR, is 0 (design review, finding H6), as a functional ECO on the routed release 1.0 database, routed with
+every release wire held (flow/eco_route.py).
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table (doc/) | closed; the ECO behaviour and finding H6 described |
+| specification, interface, integration notes, review table (doc/) | closed; the swap's rule in the specification, leakage in the integration notes |
 | bit-exact Python model and vectors (model/, tests/cases/) | closed |
 | full RTL at ENGINES = 4, testbench with twelve runs, TAP unit testbench | closed, all pass, on 1.0 and on the ECO sources |
 | coverage and mutants | pass on 1.0 and on the ECO sources (99.7% lines, 99.7% branches; mutants 28 of 30 and 18 of 20), in CI |
 | constraints for func, shift, capture and bist; flow to GDS | closed |
-| release 1.0 sign-off, rebuilt from an empty build folder | SIGNOFF PASS (run 12) |
-| mask-hold ECO: patch, stage, sign-off configuration, bench case | SIGNOFF PASS with [frozen] judged (run 12) |
-| own checks: scan shift, BIST on the netlist, four-state reset, targets, TAP unit | pass on both final netlists (run 12) |
-| hand-off views from the ECO database (`make handoff`) | built and read back, 18 files; abstracts within 0.02 ps of the derated netlist on 4,248 port checks (run 12) |
-| release 1.1 (`--release` on the ECO configuration) | SIGNOFF PASS, 30 passed, record compared (run 12) |
+| release 1.0 sign-off, rebuilt from an empty build folder | SIGNOFF PASS (run 14) |
+| mask-hold ECO (release 1.1) | SIGNOFF PASS with [frozen] judged (run 14) |
+| threshold swap (release 1.2): stage, sign-off configuration | SIGNOFF OPEN on the whole-block leakage goal, [frozen] passed, every other check passed (run 14) |
+| own checks: scan shift, BIST on the netlist, four-state reset, targets, TAP unit | pass on all three final netlists, except the whole-block leakage bound at SS on release 1.2 (run 14) |
+| hand-off views from the swapped database (`make handoff`) | started in run 14, result not recorded; run 12 built and read back all 18 files from the 1.1 database |
+| release 1.2 (`--release` on the swap configuration) | started in run 14, result not recorded; it cannot end SIGNOFF PASS while the leakage goal is open |
 
 Open, each written down in the documents:
 
+- The whole-block leakage goal of release 1.2 and the targets script's whole-block bound at SS cannot be met while
+  the macros' typical-only views give 1.289 mW (above). Both stay in as an open goal and a listed miss.
+- After the swap 1,074 candidate cells stay below RVT (81 SLVT, 993 LVT). Only 7 of them lie on a path under the
+  guard; 592 lie on paths of 50 ps or more, partly because the swap never tries again a cell that it put back with a
+  failing batch. A per-cell trial of the held cells is written down in run 14 and not run.
+- The worst slew at SS after the swap is 0.315 ns against 0.32 ns, and 478 func endpoints at SS now lie under 50 ps
+  (26 before).
 - Detailed routing does not repeat from one build of release 1.0 to the next, even on one machine at 8 threads, while
-  synthesis, placement, the clock tree and global routing do. Over four builds, setup at SS spread from +30.1 to +37.7
-  ps and hold at FF from +12.9 to +13.9 ps; the lower figures are what a rebuild keeps. The held ECO routing keeps the
-  margin of the 1.0 build that it starts from, so a rebuild of release 1.1 keeps at least +30.1 ps at SS.
+  synthesis, placement, the clock tree and global routing do. Over five builds, setup at SS spread from +30.1 to +37.7
+  ps (+35.3 ps in run 14) and hold at FF from +12.9 to +13.9 ps; the lower figures are what a rebuild keeps.
 - The worst setup path at SS is one register, g_engine[1] list_store write_count[0], through the shadow list's row
-  decode and two BUFx2 of about 40 loads each; its slack follows the routing of those wires. Splitting that load (a
-  second decode gate or buffer for each group of shadow bits) would take it off the routing; it is not done, and a
-  further run should do it in the RTL or the flow of a next release rather than in this ECO.
-- The held ECO routing runs the router's checker over one box of about 81 by 145 um; 356 markers there name no net of
-  the ECO and are left. Sign-off's routing check finds no violation on the ECO database, which it judges with the
-  checker's tile-edge markers left out; those 356 markers were not examined one by one.
+  decode and two BUFx2 of 40 loads each. Splitting that load would take it off the routing; it is a netlist change
+  for a later release, like the sorter and LRP paths that hold most of the remaining low-threshold cells.
+- 5,254 of the 5,552 route-stage hold buffers could go with every hold check at least +10 ps at SS, TT and FF, by an
+  STA estimate on the release 1.2 database (`make hold-buffers`); removing them is a netlist change for a later
+  release.
+- The held ECO routing leaves 363 checker markers in its box that name no net of the ECO, all within 33 nm of the
+  checker's tile edges (run 14, by rule and layer). In run 12 all 356 such markers were also found on that build's
+  release 1.0 database; those of run 14 were not compared with its own. Sign-off's routing check finds no violation.
+- The ECO's resynthesis maps to 709 more cells than release 1.0 because ABC's result depends on the order of its
+  input gates, which the patch shifts (run 14, section 1); synthesis of one RTL repeats exactly.
 - The hand-off's shift SDC leaves 256 gate test-enable pins and 2 reset synchronizer inputs unconstrained (4,096
-  registers behind the gates are timed; worst shift slack equal to sign-off's on the release 1.0 database).
-- CI from a clean clone of ec0cdf1 with an empty HOME: 18 passed, 0 failed (about 45 minutes, beside the 1.0 build's
-  routing); later commits change only documents and records.
+  registers behind the gates are timed).
+- CI from a clean clone of 5a5b6ca with an empty HOME: 20 passed, 0 failed (about 50 minutes, beside the release
+  run); later commits change only documents and records.
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - The GDS references the SRAM macros without their layout, which the chip merges.
-- Power and IR figures rest on the typical-only SRAM views and are estimates.
+- Power, leakage and IR figures rest on the typical-only SRAM views and are estimates.
 
 ## Targets and results
 
-Figures for the shipped database, the release 1.1 ECO database, come from run 12 at ec0cdf1
-(runs/12-release-1.1.rst): bench, layout and timing from `signoff run signoff/mildura_ldec_eco.toml` in the
-`make signoff SIGNOFF_FLAGS=--record` run, own-check figures from `make eco-own-checks` in that run, abstract figures
+Figures for the shipped database, the release 1.2 swapped database, come from run 14 at 5a5b6ca
+(runs/14-release-1.2.rst): bench, layout, timing and power from `signoff run signoff/mildura_ldec_vt.toml` in the
+`make signoff SIGNOFF_FLAGS=--record` run, own-check figures from `make vt-own-checks` in that run, abstract figures
 from `make handoff` on that build. Power figures rest on the typical-only SRAM views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 3180 Mb/s | 3181.3 Mb/s | bench, test=workload |
 | latency | at most 96 cycles | 78 (workload), 96 (jitter, within the contract) | bench, targets script |
-| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty; release 1.1 keeps at least +30 ps | +37.7 ps (func, capture, bist), +661.5 ps (shift) | signoff slack |
-| setup at TT and FF | met | +130.7 ps and +171.2 ps | signoff slack |
-| hold, all four modes, SS, TT and FF | met, 8 ps uncertainty; release 1.1 keeps at least +10 ps at FF | +48.5 ps at SS, +28.7 ps at TT, +13.4 ps at FF (shift, capture, bist; func +14.1 ps) | signoff slack |
-| port registers from the mean arrival | within 30 ps (signoff bar 47.2 ps, 5% of the period) | 21.7 ps at SS, 17.8 ps at FF | signoff clocks |
-| clock skew and insertion, clk, SS | own targets (94.3 ps, 471.5 ps) | 43.5 ps, 373.9 ps | targets script |
-| tck port registers from the mean | signoff bar 2 ns (5% of 40 ns) | 6.8 ps at SS; insertion 143.8 ps, skew 9.4 ps | signoff clocks, targets script |
-| cells | about 50,000 | 49,182 synthesized for release 1.0; 62,407 placed (21 added and 10 removed by the ECO) | signoff size and placement, [frozen] |
-| ECO change (project goals) | at most 25 added, 10 removed, 0 resized, 0 moved | 21 added, 10 removed, 0 resized, 0 moved; 92 nets rerouted | signoff frozen and goals |
+| setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty; release 1.2 keeps at least +30 ps | +39.4 ps (func, capture, bist), +576.9 ps (shift) | signoff slack |
+| setup at TT and FF | met | +131.6 ps and +171.4 ps | signoff slack |
+| hold, all four modes, SS, TT and FF | met, 8 ps uncertainty; release 1.2 keeps at least +10 ps | +51.0 ps at SS, +31.0 ps at TT, +15.6 ps at FF | signoff slack |
+| threshold swap (project goals) | nothing added, removed, moved or rerouted; at most 37,444 resized | 36,431 resized, nothing else changed, no wire changed on any layer | signoff frozen and goals |
+| leakage at TT, whole block | at most 0.8241 mW (60% of release 1.1) | 1.3093 mW, **open** (the macros give 1.289 mW) | signoff power, goals |
+| leakage at TT, standard cells | at most 0.0507 mW (60% of release 1.1) | 0.0203 mW | signoff goals (std_cell_leakage_mw) |
+| leakage at SS, whole block and standard cells | at most 1.2171 and 0.4437 mW (60% of release 1.1) | 1.5332 mW, **missed**; 0.2442 mW | targets script, workload activity |
+| power on the workload | no higher than release 1.1's 67.94 mW (estimate) | 67.70 mW, 47.89 mW of it macros | signoff power |
+| clock skew and insertion, clk, SS | own targets (94.3 ps, 471.5 ps) | 44.0 ps, 374.2 ps | targets script |
+| cells | about 50,000 | 49,182 synthesized for release 1.0; 62,407 placed | signoff size and placement |
 | utilization | 53% at the floorplan | 52.98% at the floorplan, 58.7% routed | targets script, signoff placement |
 | outline (frozen, locked goal) | die 27,540 to 27,560 um2 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um (26,074 um2) | signoff goals and placement |
-| SLVT share | at most 35% of cells | 10.7% | targets script |
-| signal layers | M1 to M7 | M2 to M7 used; 359,476 um of wire | signoff routing |
-| scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch, as in release 1.0 | scan shift simulation |
-| BIST on the final netlist | passes, flags one injected fault, keeps the mask of a queued run | passes; flags exactly macro 1; in the mask-hold run (faults planted in two macros) the queued run's fail bits follow the mask of the 0-to-1 write | bist_netlist.py |
+| SLVT share | at most 35% of cells | 0.1% (LVT 3.9%, RVT 95.9%) | targets script |
+| signal layers | M1 to M7 | M2 to M7 used; 359,428 um of wire | signoff routing |
+| scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch | scan shift simulation |
+| BIST on the final netlist | passes, flags one injected fault, keeps the mask of a queued run | passes; flags exactly macro 1; mask-hold run as expected | bist_netlist.py |
 | control outputs after reset | none unknown | none unknown, RTL and netlist | tests/reset_x |
 | DRC and LVS | clean | clean | signoff drc and lvs |
-| power on the workload | (estimate) | 67.9 mW, 47.9 mW of it macros | signoff power |
-| static IR drop | at most 2.4% per rail at the workload | VDD 1.17%, VSS 2.05% | signoff ir, bumps as sources |
-| Liberty abstract against the derated netlist, LLR, ring and TAP ports | within 2 ps, early and late | within 0.02 ps on all 4,248 LLR, ring, TAP and scan-in port checks at SS, TT and FF, early and late | make handoff, abstract_compare.txt |
+| static IR drop | at most 2.4% per rail at the workload | VDD 1.16%, VSS 2.05% | signoff ir, bumps as sources |
+| Liberty abstract against the derated netlist | within 2 ps, early and late | not measured on release 1.2 (the hand-off run had not finished); within 0.02 ps on all 4,248 port checks on release 1.1 (run 12) | make handoff, abstract_compare.txt |
+
+The table below compares release 1.2 with the release 1.1 database of the same build (run 14), except where a
+column names run 12. Slack is the worst over the four modes.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| leakage at TT, whole block / standard cells (mW) | 1.3734 / 0.0844 | 1.3093 / 0.0203 |
+| leakage at SS, whole block / standard cells (mW, targets script) | 2.0285 / 0.7395 (run 12) | 1.5332 / 0.2442 |
+| power on the workload (mW) | 67.94 | 67.70 |
+| SLVT / LVT / RVT share of cells | 10.7% / 51.6% / 37.7% | 0.1% / 3.9% / 95.9% |
+| setup at SS / TT / FF (ps) | +35.4 / +131.6 / +171.4 | +39.4 / +131.6 / +171.4 |
+| setup at SS in shift (ps) | +661.5 | +576.9 |
+| hold at SS / TT / FF (ps) | +48.7 / +28.3 / +13.4 | +51.0 / +31.0 / +15.6 |
+| setup endpoints at SS under 50 / 70 ps (func) | 26 / 189 | 478 / 1,958 |
+| worst signal slew at SS (ns, limit 0.32) | 0.287 | 0.315 |
+| cells resized / nets rerouted | 0 / 93 against release 1.0 | 36,431 / 0 |
+| static IR drop, VDD / VSS | 1.17% / 2.05% | 1.16% / 2.05% |
+| DRC violations | 0 | 0 |
 
 ## Layout of the repository
 
