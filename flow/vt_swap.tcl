@@ -10,9 +10,12 @@ set vt_dir  $root_dir/build/vt
 # Every path through a swapped cell keeps this much setup slack at SS
 set guard_ps 40
 
-# Share of the remaining candidates tried in one batch, and its floor
-set batch_share 0.5
-set batch_floor 1000
+# Passes over the candidates, each a share of the remaining candidates tried
+# in one batch and its floor.  A failing batch puts back the cells that its
+# failing paths name, which are then not offered that flavour again in the
+# pass; later passes offer them again in smaller batches, so that a cell put
+# back beside another is tried once more with fewer neighbours swapped.
+set passes {{0.5 1000} {0.25 100}}
 
 # A cell's delay is assumed to fall by this share when it is swapped back
 set revert_gain 0.3
@@ -286,76 +289,82 @@ proc limit_culprits {pin_name batch} {
 # Batches from the most slack down
 # ----------------------------------------------------------------------------
 
-# RVT is tried first for every candidate; LVT then for the SLVT cells that
-# RVT failed. A cell that fails a flavour is not offered it again.
+# In each pass RVT is tried first for every candidate; LVT then for the SLVT
+# cells that RVT failed. A cell that fails a flavour is not offered it again
+# in the same pass.
 set original [dict create]
 foreach instance $candidates {
     dict set original [$instance getName] [[$instance getMaster] getName]
 }
-set failed [dict create]
 set round 0
+set pass 0
 
-foreach target {R L} {
-    while {1} {
-        set ranked {}
-        foreach instance $candidates {
-            set name [$instance getName]
-            set master_name [[$instance getMaster] getName]
-            set tag [flavour $master_name]
-            if {$tag eq $target || $tag eq "R" || [dict exists $failed $name,$target]} {
-                continue
-            }
-            if {![dict exists $allowed $master_name [flavour_name $master_name $target]]} {
-                continue
-            }
-            set slack [instance_slack $instance]
-            if {$slack >= $guard_ps} {
-                lappend ranked [list $slack $instance]
-            }
-        }
-        if {![llength $ranked]} {
-            break
-        }
-        incr round
-        set ranked [lsort -real -decreasing -index 0 $ranked]
-        set count [expr {min([llength $ranked], max($batch_floor, int($batch_share * [llength $ranked])))}]
-
-        set batch [dict create]
-        foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
-            set instance [lindex $entry 1]
-            dict set batch [$instance getName] [list $instance [[$instance getMaster] getName]]
-            swap_to $instance $target
-        }
-
-        set reverted 0
+foreach pass_setting $passes {
+    lassign $pass_setting batch_share batch_floor
+    incr pass
+    set failed [dict create]
+    foreach target {R L} {
         while {1} {
-            lassign [violations] paths pins
-            if {![llength $paths] && ![llength $pins]} {
+            set ranked {}
+            foreach instance $candidates {
+                set name [$instance getName]
+                set master_name [[$instance getMaster] getName]
+                set tag [flavour $master_name]
+                if {$tag eq $target || $tag eq "R" || [dict exists $failed $name,$target]} {
+                    continue
+                }
+                if {![dict exists $allowed $master_name [flavour_name $master_name $target]]} {
+                    continue
+                }
+                set slack [instance_slack $instance]
+                if {$slack >= $guard_ps} {
+                    lappend ranked [list $slack $instance]
+                }
+            }
+            if {![llength $ranked]} {
                 break
             }
-            set culprits {}
-            foreach path $paths {
-                lappend culprits {*}[path_culprits $path $batch]
+            incr round
+            set ranked [lsort -real -decreasing -index 0 $ranked]
+            set count [expr {min([llength $ranked], max($batch_floor, int($batch_share * [llength $ranked])))}]
+
+            set batch [dict create]
+            foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+                set instance [lindex $entry 1]
+                dict set batch [$instance getName] [list $instance [[$instance getMaster] getName]]
+                swap_to $instance $target
             }
-            foreach pin $pins {
-                lappend culprits {*}[limit_culprits $pin $batch]
+
+            set reverted 0
+            while {1} {
+                lassign [violations] paths pins
+                if {![llength $paths] && ![llength $pins]} {
+                    break
+                }
+                set culprits {}
+                foreach path $paths {
+                    lappend culprits {*}[path_culprits $path $batch]
+                }
+                foreach pin $pins {
+                    lappend culprits {*}[limit_culprits $pin $batch]
+                }
+                set culprits [lsort -unique $culprits]
+                if {![llength $culprits]} {
+                    error "vt: [llength $paths] paths and [llength $pins] limits broken with no swapped cell to blame"
+                }
+                foreach name $culprits {
+                    lassign [dict get $batch $name] instance master_name
+                    $instance swapMaster [$db findMaster $master_name]
+                    dict unset batch $name
+                    dict set failed $name,$target 1
+                    incr reverted
+                }
             }
-            set culprits [lsort -unique $culprits]
-            if {![llength $culprits]} {
-                error "vt: [llength $paths] paths and [llength $pins] limits broken with no swapped cell to blame"
-            }
-            foreach name $culprits {
-                lassign [dict get $batch $name] instance master_name
-                $instance swapMaster [$db findMaster $master_name]
-                dict unset batch $name
-                dict set failed $name,$target 1
-                incr reverted
-            }
+            set top [lindex $ranked 0 0]
+            puts [format "vt: pass %d round %2d to %s: %5d tried from %8s ps down to %6.1f, %5d kept, %5d reverted, %4d s" \
+                      $pass $round $target $count [expr {$top > 1e29 ? "untimed" : [format %.1f $top]}] \
+                      [lindex $ranked [expr {$count - 1}] 0] [dict size $batch] $reverted [expr {[clock seconds] - $start_time}]]
         }
-        set top [lindex $ranked 0 0]
-        puts [format "vt: round %2d to %s: %5d tried from %8s ps down to %6.1f, %5d kept, %5d reverted, %4d s" \
-                  $round $target $count [expr {$top > 1e29 ? "untimed" : [format %.1f $top]}] \
-                  [lindex $ranked [expr {$count - 1}] 0] [dict size $batch] $reverted [expr {[clock seconds] - $start_time}]]
     }
 }
 
@@ -424,7 +433,7 @@ foreach {tag label} {SL SLVT L LVT R RVT} {
     lappend lines [format "  %-22s %7d %6.1f%%" $label [dict get $shares $tag] [expr {100.0 * [dict get $shares $tag] / $counted}]]
 }
 lappend lines ""
-lappend lines [format "Swap rounds %d, %d s" $round [expr {[clock seconds] - $start_time}]]
+lappend lines [format "Swap passes %d, rounds %d, %d s" $pass $round [expr {[clock seconds] - $start_time}]]
 set handle [open $vt_dir/vt_summary.txt w]
 puts $handle [join $lines \n]
 close $handle
