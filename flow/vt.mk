@@ -12,7 +12,7 @@ VT_CORNERS  := slow typical fast
 VT_OPENROAD        := VT_THREADS=$(VT_THREADS) openroad -no_init -no_splash -threads $(VT_THREADS) -exit
 VT_OPENROAD_PYTHON := openroad -python -no_splash -threads $(VT_THREADS) -exit
 
-.PHONY: vt vt-pairs vt-swap vt-check vt-gds vt-links vt-image
+.PHONY: vt vt-pairs vt-swap vt-check vt-gds vt-links vt-image vt-held
 vt: vt-check vt-gds vt-links vt-image
 
 vt-pairs: $(VT_BUILD)/lef_pairs.txt
@@ -20,6 +20,7 @@ vt-swap: $(VT_BUILD)/final.odb
 vt-check: $(VT_BUILD)/vt_report.txt
 vt-gds: $(VT_BUILD)/final.gds
 vt-image: $(VT_BUILD)/vt.png
+vt-held: $(VT_BUILD)/vt_held.txt
 
 # The hand-off and the own checks read cell views and the chain list beside
 # the database; the swap keeps both from the release build
@@ -84,6 +85,14 @@ $(VT_BUILD)/vt_report.txt: $(VT_CHECKS) $(VT_BUILD)/vt_summary.txt flow/vt_repor
 	status=$$?; if [ $$status -ne 0 ]; then touch -d @0 $@; fi; exit $$status
 
 $(VT_BUILD)/vt_summary.txt: $(VT_BUILD)/final.odb ;
+
+# Cells left below RVT, with the worst path through each; a report for the
+# run record, outside make vt
+$(VT_BUILD)/held.stamp: $(VT_BUILD)/final.odb $(VT_BUILD)/final.spef flow/vt_held.tcl $(VT_COMMON) FORCE
+	$(flow_stamp)
+
+$(VT_BUILD)/vt_held.txt: $(VT_BUILD)/held.stamp | $(FLOW_LIBS) $(BACKEND_LIBS)
+	VT_HELD_RESULT=$@ $(VT_OPENROAD) -log $(VT_BUILD)/vt_held.log flow/vt_held.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # GDS and picture
