@@ -16,12 +16,13 @@ run 08's by at most 1.3 ps in slack, 1.0 ps in port-register spread and 0.2 ps i
 Table 4); the views of the hand-off are built from the release 1.1 database, and Table 14's comparison was repeated on
 it (within 0.02 ps on all 4,248 port checks).
 
-Release 1.2 (run 14, commit 5a5b6ca) is the release 1.1 layout with a threshold swap for leakage: 36,431 standard
+Release 1.2 (run 15, commit bd38d1a) is the release 1.1 layout with a threshold swap for leakage: 36,695 standard
 cells move to a higher threshold flavour of the same footprint, with no cell moved and no wire changed. Setup at SS
 stays at least 40 ps wherever it was 40 ps or more, and the worst setup and hold slack of the block do not fall.
 Clock insertion and skew are those of release 1.1, since no clock tree cell is swapped. The hand-off views are built
 from the release 1.2 database, and the figures of this document that changed with the swap are given for it in run
-14's record. The hand-off of release 1.2 was started in run 14 and its result is not recorded, so Table 14 still gives the comparison on earlier databases.
+15's record. Table 14's comparison was repeated on the release 1.2 database, where the abstracts lie
+within 0.05 ps of the derated netlist on all 4,248 port checks.
 
 1 Clocks
 ========
@@ -540,7 +541,7 @@ that sign-off derives from the workload (the targets script). Each macro's view 
 corner, so the macros' 1.289 mW is the same at SS and TT and is an estimate. Release 1.2 moves most standard cells to
 RVT, which leaves the macros with most of the block's leakage.
 
-.. list-table:: Table 11  Power and drop (run 14, release 1.2, estimates)
+.. list-table:: Table 11  Power and drop (run 15, release 1.2, estimates)
    :header-rows: 1
    :widths: 44 20 36
 
@@ -554,10 +555,10 @@ RVT, which leaves the macros with most of the block's leakage.
      - 47.89 mW
      -
    * - leakage, TT
-     - 1.3093 mW, of which 0.0203 mW standard cells
+     - 1.3091 mW, of which 0.0201 mW standard cells
      -
    * - leakage, SS
-     - 1.5332 mW, of which 0.2442 mW standard cells
+     - 1.5312 mW, of which 0.2422 mW standard cells
      -
    * - static IR drop, VDD, bumps as sources
      - 1.16%

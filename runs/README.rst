@@ -146,3 +146,12 @@ column.
      - 0
      - 0
      - n/a
+   * - 15-release-1.2.rst
+     - bd38d1a
+     - release 1.2 with a second swap pass (36,695 cells): 1.0 and ECO SIGNOFF PASS, swap SIGNOFF OPEN on the whole-block leakage goal; hand-off 18 views; --release SIGNOFF FAIL on that goal alone
+     - +39.4 (extracted)
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - n/a

@@ -39,9 +39,9 @@ mildura_ldec_vt,exceptions,28
 mildura_ldec_vt,hold_slack_ns,0.015592
 mildura_ldec_vt,max_delays_ns,0.943
 mildura_ldec_vt,period_ns,0.943
-mildura_ldec_vt,power_mw,67.7034
+mildura_ldec_vt,power_mw,67.7018
 mildura_ldec_vt,setup_slack_ns,0.039383
-mildura_ldec_vt,std_cell_leakage_mw,0.0203299
+mildura_ldec_vt,std_cell_leakage_mw,0.0201239
 mildura_ldec_vt,synth_cells,49891
 mildura_ldec_vt,timed_endpoints,96836
 mildura_ldec_vt,wire_length_um,359428

@@ -12,22 +12,25 @@ The specification, the interface, the integration notes and the design review ta
 
 ## Status
 
-The current release is 1.2, made in run 14 (runs/14-release-1.2.rst) at commit 5a5b6ca. It is **not signed off**:
-its sign-off ends **SIGNOFF OPEN** on one goal that cannot be met as set (below). In one fresh clone,
-`make signoff SIGNOFF_FLAGS=--record` at 5a5b6ca signed off the release 1.0 database (**SIGNOFF PASS**, 28 passed)
-and the release 1.1 ECO built on it (**SIGNOFF PASS**, 29 passed, [frozen] judged and passed), ran the own checks on
-both, all passing, then built the threshold swap on the ECO database and signed it off: 28 checks passed, [frozen]
-judged and passed with no cell added, removed or moved and no wire changed, and the goals check is open on
-leakage_power_mw alone. The own checks on the swapped database pass except the targets script's whole-block leakage
-bound at SS, a listed miss for the same reason. `make handoff` and `signoff run signoff/mildura_ldec_vt.toml --release` were started on that build at 5a5b6ca and had not finished when this record was written, so their results are not recorded here. The release 1.0 stages of that clone were built from
-an empty build folder at f8398fc, whose inputs to those stages are those of 5a5b6ca byte for byte, so the
-`make signoff` at 5a5b6ca rebuilt none of them (the stamps compare content).
+The current release is 1.2, made in run 15 (runs/15-release-1.2.rst) at commit bd38d1a. It is **not signed off**:
+its sign-off ends **SIGNOFF OPEN** on one goal that cannot be met as set (below). In the clone of run 14, whose
+release 1.0 and 1.1 stages were built from an empty build folder, `make signoff SIGNOFF_FLAGS=--record` at bd38d1a
+signed off the release 1.0 database (**SIGNOFF PASS**, 28 passed) and the release 1.1 ECO built on it (**SIGNOFF
+PASS**, 29 passed, [frozen] judged and passed), ran the own checks on both, all passing, then rebuilt the threshold
+swap on the ECO database and signed it off: 28 checks passed, [frozen] judged and passed with no cell added, removed
+or moved and no wire changed, and the goals check is open on leakage_power_mw alone. The own checks on the swapped
+database pass except the targets script's whole-block leakage bound at SS, a listed miss for the same reason.
+`make handoff` then built all 18 views from the swapped database and read each back, with the Liberty abstracts
+within 0.05 ps of the derated netlist on all 4,248 port checks. `signoff run signoff/mildura_ldec_vt.toml --release`
+ended **SIGNOFF FAIL** on the same goal alone (29 passed, record 18 of 18), since a release allows nothing open. All
+of this ran at bd38d1a, which changes no input of a release 1.0 or ECO stage, so `make signoff` rebuilt only the
+swap (the stamps compare content).
 
 The open goal: the release 1.2 configuration asks for the block's leakage at TT to fall to 60% of release 1.1's
 (0.8241 mW of 1.3734 mW, run 12). The ten SRAM macros leak 128.9 uW each in their typical-only Liberty, 1.289 mW in
 all, which is above the bound before any standard cell is counted, and a threshold swap reaches only standard cells.
-The goal stays in the configuration and stands in tb/pending with that reason. The standard cells' share has a goal of
-its own (std_cell_leakage_mw, 60% of release 1.1's 0.0844 mW), which passes at 0.0203 mW.
+The goal stays in the configuration and stands in signoff/pending with that reason. The standard cells' share has a
+goal of its own (std_cell_leakage_mw, 60% of release 1.1's 0.0844 mW), which passes at 0.0201 mW.
 
 What changed in release 1.2, and why:
 
@@ -36,9 +39,10 @@ What changed in release 1.2, and why:
   through it keeps at least 40 ps at SS in all four modes, judged with the extracted parasitics in one OpenSTA session
   that holds the four modes, and slew and capacitance stay within their limits (specification, section 13). The kit's
   LEFs give every pair of flavours the same size, pins and obstructions (636 of 636 pairs), so the swap changes
-  masters only: 36,431 cells, no placement or routing step, a new GDS. The clock tree, clock gates, synchronizers,
+  masters only: 36,695 cells, no placement or routing step, a new GDS. A second pass in smaller batches tries
+  again the cells that a failing batch put back. The clock tree, clock gates, synchronizers,
   the lockup latch, flops, macros, taps, ties and filler are left alone. SLVT falls from 10.7% to 0.1% of cells and
-  RVT rises from 37.7% to 95.9%; the standard cells' leakage falls to 24% of release 1.1's at TT and to 33% at SS.
+  RVT rises from 37.7% to 96.4%; the standard cells' leakage falls to 24% of release 1.1's at TT and to 33% at SS.
 - `make signoff` signs off release 1.0 while the ECO and the swap are built on its database, then the ECO and the
   swap, each with its own checks; `make handoff` builds the views from the swapped database.
 
@@ -53,21 +57,21 @@ every release wire held (flow/eco_route.py).
 | full RTL at ENGINES = 4, testbench with twelve runs, TAP unit testbench | closed, all pass, on 1.0 and on the ECO sources |
 | coverage and mutants | pass on 1.0 and on the ECO sources (99.7% lines, 99.7% branches; mutants 28 of 30 and 18 of 20), in CI |
 | constraints for func, shift, capture and bist; flow to GDS | closed |
-| release 1.0 sign-off, rebuilt from an empty build folder | SIGNOFF PASS (run 14) |
-| mask-hold ECO (release 1.1) | SIGNOFF PASS with [frozen] judged (run 14) |
-| threshold swap (release 1.2): stage, sign-off configuration | SIGNOFF OPEN on the whole-block leakage goal, [frozen] passed, every other check passed (run 14) |
-| own checks: scan shift, BIST on the netlist, four-state reset, targets, TAP unit | pass on all three final netlists, except the whole-block leakage bound at SS on release 1.2 (run 14) |
-| hand-off views from the swapped database (`make handoff`) | started in run 14, result not recorded; run 12 built and read back all 18 files from the 1.1 database |
-| release 1.2 (`--release` on the swap configuration) | started in run 14, result not recorded; it cannot end SIGNOFF PASS while the leakage goal is open |
+| release 1.0 sign-off, rebuilt from an empty build folder | SIGNOFF PASS (run 15, database of run 14) |
+| mask-hold ECO (release 1.1) | SIGNOFF PASS with [frozen] judged (run 15, database of run 14) |
+| threshold swap (release 1.2): stage, sign-off configuration | SIGNOFF OPEN on the whole-block leakage goal, [frozen] passed, every other check passed (run 15) |
+| own checks: scan shift, BIST on the netlist, four-state reset, targets, TAP unit | pass on all three final netlists, except the whole-block leakage bound at SS on release 1.2 (run 15) |
+| hand-off views from the swapped database (`make handoff`) | 18 of 18 files built and read back from the release 1.2 database; abstracts within 0.05 ps of the derated netlist on 4,248 port checks (run 15) |
+| release 1.2 (`--release` on the swap configuration) | SIGNOFF FAIL on the whole-block leakage goal alone, 29 passed (run 15); it cannot pass while that goal is open |
 
 Open, each written down in the documents:
 
 - The whole-block leakage goal of release 1.2 and the targets script's whole-block bound at SS cannot be met while
   the macros' typical-only views give 1.289 mW (above). Both stay in as an open goal and a listed miss.
-- After the swap 1,074 candidate cells stay below RVT (81 SLVT, 993 LVT). Only 7 of them lie on a path under the
-  guard; 592 lie on paths of 50 ps or more, partly because the swap never tries again a cell that it put back with a
-  failing batch. A per-cell trial of the held cells is written down in run 14 and not run.
-- The worst slew at SS after the swap is 0.315 ns against 0.32 ns, and 478 func endpoints at SS now lie under 50 ps
+- After the swap 807 candidate cells stay below RVT (81 SLVT, 726 LVT). 7 of them lie on the worst path, under the
+  guard; 269 lie on paths of 50 ps or more, where the cause (a side path, a slew limit or a batch of the second pass)
+  was not traced cell by cell (run 15, `make vt-held`).
+- The worst slew at SS after the swap is 0.317 ns against 0.32 ns, and 647 func endpoints at SS now lie under 50 ps
   (26 before).
 - Detailed routing does not repeat from one build of release 1.0 to the next, even on one machine at 8 threads, while
   synthesis, placement, the clock tree and global routing do. Over five builds, setup at SS spread from +30.1 to +37.7
@@ -76,17 +80,17 @@ Open, each written down in the documents:
   decode and two BUFx2 of 40 loads each. Splitting that load would take it off the routing; it is a netlist change
   for a later release, like the sorter and LRP paths that hold most of the remaining low-threshold cells.
 - 5,254 of the 5,552 route-stage hold buffers could go with every hold check at least +10 ps at SS, TT and FF, by an
-  STA estimate on the release 1.2 database (`make hold-buffers`); removing them is a netlist change for a later
+  STA estimate on run 14's release 1.2 database (`make hold-buffers`); removing them is a netlist change for a later
   release.
 - The held ECO routing leaves 363 checker markers in its box that name no net of the ECO, all within 33 nm of the
-  checker's tile edges (run 14, by rule and layer). In run 12 all 356 such markers were also found on that build's
-  release 1.0 database; those of run 14 were not compared with its own. Sign-off's routing check finds no violation.
+  checker's tile edges (run 14, by rule and layer). All 363 are also found on the same build's release 1.0 database
+  (run 15), so they predate the ECO. Sign-off's routing check finds no violation.
 - The ECO's resynthesis maps to 709 more cells than release 1.0 because ABC's result depends on the order of its
   input gates, which the patch shifts (run 14, section 1); synthesis of one RTL repeats exactly.
 - The hand-off's shift SDC leaves 256 gate test-enable pins and 2 reset synchronizer inputs unconstrained (4,096
   registers behind the gates are timed).
-- CI from a clean clone of 5a5b6ca with an empty HOME: 20 passed, 0 failed (about 50 minutes, beside the release
-  run); later commits change only documents and records.
+- CI from a clean clone of bd38d1a with an empty HOME: 20 passed, 0 failed (41 minutes, beside the release run);
+  later commits add `make vt-held` and change documents and records.
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - The GDS references the SRAM macros without their layout, which the chip merges.
@@ -94,8 +98,8 @@ Open, each written down in the documents:
 
 ## Targets and results
 
-Figures for the shipped database, the release 1.2 swapped database, come from run 14 at 5a5b6ca
-(runs/14-release-1.2.rst): bench, layout, timing and power from `signoff run signoff/mildura_ldec_vt.toml` in the
+Figures for the shipped database, the release 1.2 swapped database, come from run 15 at bd38d1a
+(runs/15-release-1.2.rst): bench, layout, timing and power from `signoff run signoff/mildura_ldec_vt.toml` in the
 `make signoff SIGNOFF_FLAGS=--record` run, own-check figures from `make vt-own-checks` in that run, abstract figures
 from `make handoff` on that build. Power figures rest on the typical-only SRAM views and are estimates.
 
@@ -106,39 +110,39 @@ from `make handoff` on that build. Power figures rest on the typical-only SRAM v
 | setup, all four modes, SS | met at 943 ps, 5% OCV, 28 ps uncertainty; release 1.2 keeps at least +30 ps | +39.4 ps (func, capture, bist), +576.9 ps (shift) | signoff slack |
 | setup at TT and FF | met | +131.6 ps and +171.4 ps | signoff slack |
 | hold, all four modes, SS, TT and FF | met, 8 ps uncertainty; release 1.2 keeps at least +10 ps | +51.0 ps at SS, +31.0 ps at TT, +15.6 ps at FF | signoff slack |
-| threshold swap (project goals) | nothing added, removed, moved or rerouted; at most 37,444 resized | 36,431 resized, nothing else changed, no wire changed on any layer | signoff frozen and goals |
-| leakage at TT, whole block | at most 0.8241 mW (60% of release 1.1) | 1.3093 mW, **open** (the macros give 1.289 mW) | signoff power, goals |
-| leakage at TT, standard cells | at most 0.0507 mW (60% of release 1.1) | 0.0203 mW | signoff goals (std_cell_leakage_mw) |
-| leakage at SS, whole block and standard cells | at most 1.2171 and 0.4437 mW (60% of release 1.1) | 1.5332 mW, **missed**; 0.2442 mW | targets script, workload activity |
+| threshold swap (project goals) | nothing added, removed, moved or rerouted; at most 37,444 resized | 36,695 resized, nothing else changed, no wire changed on any layer | signoff frozen and goals |
+| leakage at TT, whole block | at most 0.8241 mW (60% of release 1.1) | 1.3091 mW, **open** (the macros give 1.289 mW) | signoff power, goals |
+| leakage at TT, standard cells | at most 0.0507 mW (60% of release 1.1) | 0.0201 mW | signoff goals (std_cell_leakage_mw) |
+| leakage at SS, whole block and standard cells | at most 1.2171 and 0.4437 mW (60% of release 1.1) | 1.5312 mW, **missed**; 0.2422 mW | targets script, workload activity |
 | power on the workload | no higher than release 1.1's 67.94 mW (estimate) | 67.70 mW, 47.89 mW of it macros | signoff power |
 | clock skew and insertion, clk, SS | own targets (94.3 ps, 471.5 ps) | 44.0 ps, 374.2 ps | targets script |
 | cells | about 50,000 | 49,182 synthesized for release 1.0; 62,407 placed | signoff size and placement |
 | utilization | 53% at the floorplan | 52.98% at the floorplan, 58.7% routed | targets script, signoff placement |
 | outline (frozen, locked goal) | die 27,540 to 27,560 um2 | die 131.220 x 209.952 um (27,550 um2), core 126.900 x 205.470 um (26,074 um2) | signoff goals and placement |
-| SLVT share | at most 35% of cells | 0.1% (LVT 3.9%, RVT 95.9%) | targets script |
+| SLVT share | at most 35% of cells | 0.1% (LVT 3.5%, RVT 96.4%) | targets script |
 | signal layers | M1 to M7 | M2 to M7 used; 359,428 um of wire | signoff routing |
 | scan | 16 chains equal within one flop | 7 chains of 719 and 9 of 718, one lockup latch | scan shift simulation |
 | BIST on the final netlist | passes, flags one injected fault, keeps the mask of a queued run | passes; flags exactly macro 1; mask-hold run as expected | bist_netlist.py |
 | control outputs after reset | none unknown | none unknown, RTL and netlist | tests/reset_x |
 | DRC and LVS | clean | clean | signoff drc and lvs |
 | static IR drop | at most 2.4% per rail at the workload | VDD 1.16%, VSS 2.05% | signoff ir, bumps as sources |
-| Liberty abstract against the derated netlist | within 2 ps, early and late | not measured on release 1.2 (the hand-off run had not finished); within 0.02 ps on all 4,248 port checks on release 1.1 (run 12) | make handoff, abstract_compare.txt |
+| Liberty abstract against the derated netlist | within 2 ps, early and late | within 0.05 ps on all 4,248 port checks (SS, TT, FF) | make handoff, abstract_compare.txt |
 
-The table below compares release 1.2 with the release 1.1 database of the same build (run 14), except where a
-column names run 12. Slack is the worst over the four modes.
+The table below compares release 1.2 (run 15) with the release 1.1 database of the same build (runs 14 and 15),
+except where a column names run 12. Slack is the worst over the four modes.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
-| leakage at TT, whole block / standard cells (mW) | 1.3734 / 0.0844 | 1.3093 / 0.0203 |
-| leakage at SS, whole block / standard cells (mW, targets script) | 2.0285 / 0.7395 (run 12) | 1.5332 / 0.2442 |
+| leakage at TT, whole block / standard cells (mW) | 1.3734 / 0.0844 | 1.3091 / 0.0201 |
+| leakage at SS, whole block / standard cells (mW, targets script) | 2.0285 / 0.7395 (run 12) | 1.5312 / 0.2422 |
 | power on the workload (mW) | 67.94 | 67.70 |
-| SLVT / LVT / RVT share of cells | 10.7% / 51.6% / 37.7% | 0.1% / 3.9% / 95.9% |
+| SLVT / LVT / RVT share of cells | 10.7% / 51.6% / 37.7% | 0.1% / 3.5% / 96.4% |
 | setup at SS / TT / FF (ps) | +35.4 / +131.6 / +171.4 | +39.4 / +131.6 / +171.4 |
 | setup at SS in shift (ps) | +661.5 | +576.9 |
 | hold at SS / TT / FF (ps) | +48.7 / +28.3 / +13.4 | +51.0 / +31.0 / +15.6 |
-| setup endpoints at SS under 50 / 70 ps (func) | 26 / 189 | 478 / 1,958 |
-| worst signal slew at SS (ns, limit 0.32) | 0.287 | 0.315 |
-| cells resized / nets rerouted | 0 / 93 against release 1.0 | 36,431 / 0 |
+| setup endpoints at SS under 50 / 70 ps (func) | 26 / 189 | 647 / 2,029 |
+| worst signal slew at SS (ns, limit 0.32) | 0.287 | 0.317 |
+| cells resized / nets rerouted | 0 / 93 against release 1.0 | 36,695 / 0 |
 | static IR drop, VDD / VSS | 1.17% / 2.05% | 1.16% / 2.05% |
 | DRC violations | 0 | 0 |
 
@@ -181,6 +185,7 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 | `make vt` | the threshold swap on the ECO database into build/vt/: footprint check of the SLVT, LVT and RVT pairs (lef_pairs.txt), the swap by setup slack in all four modes at SS with a 40 ps guard (flow/vt_swap.tcl), database, DEF, parasitics and GDS, timing, limits and leakage before and after at SS, TT and FF (vt_report.txt, which fails the stage on a miss), and a picture by threshold flavour (vt.png) |
 | `make vt-signoff` | `make vt`, `signoff run signoff/mildura_ldec_vt.toml`, then the own checks on the swapped database (`make vt-own-checks`: scan shift, BIST on the netlist, four-state reset, targets with leakage at SS and the endpoints near the guard, floorplan and scan targets, and the swap list against sign-off's resize count) |
 | `make handoff` | the hand-off views of the shipped database, build/vt/, into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
+| `make vt-held` | the cells that stay SLVT or LVT after the swap, off the clock network, with the worst setup path at SS through each, into build/vt/vt_held.txt (about 30 minutes) |
 | `make hold-buffers` | an STA count of the route-stage hold buffers that the shipped database could spare with every hold check at least +10 ps at SS, TT and FF, by location (nothing is removed) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
