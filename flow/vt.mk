@@ -12,7 +12,7 @@ VT_CORNERS  := slow typical fast
 VT_OPENROAD        := VT_THREADS=$(VT_THREADS) openroad -no_init -no_splash -threads $(VT_THREADS) -exit
 VT_OPENROAD_PYTHON := openroad -python -no_splash -threads $(VT_THREADS) -exit
 
-.PHONY: vt vt-pairs vt-swap vt-check vt-gds vt-links vt-image vt-held vt-trial
+.PHONY: vt vt-pairs vt-swap vt-check vt-gds vt-links vt-image vt-held
 vt: vt-check vt-gds vt-links vt-image
 
 vt-pairs: $(VT_BUILD)/lef_pairs.txt
@@ -21,7 +21,6 @@ vt-check: $(VT_BUILD)/vt_report.txt
 vt-gds: $(VT_BUILD)/final.gds
 vt-image: $(VT_BUILD)/vt.png
 vt-held: $(VT_BUILD)/vt_held.txt
-vt-trial: $(VT_BUILD)/vt_trial.txt
 
 # The hand-off and the own checks read cell views and the chain list beside
 # the database; the swap keeps both from the release build
@@ -87,21 +86,13 @@ $(VT_BUILD)/vt_report.txt: $(VT_CHECKS) $(VT_BUILD)/vt_summary.txt flow/vt_repor
 
 $(VT_BUILD)/vt_summary.txt: $(VT_BUILD)/final.odb ;
 
-# Cells left below RVT, with the worst path through each; a report for the
-# run record, outside make vt
+# Cells left below RVT, with the worst path through each and what a swap of
+# each alone would break; a report for the run record, outside make vt
 $(VT_BUILD)/held.stamp: $(VT_BUILD)/final.odb $(VT_BUILD)/final.spef flow/vt_held.tcl $(VT_COMMON) FORCE
 	$(flow_stamp)
 
 $(VT_BUILD)/vt_held.txt: $(VT_BUILD)/held.stamp | $(FLOW_LIBS) $(BACKEND_LIBS)
 	VT_HELD_RESULT=$@ $(VT_OPENROAD) -log $(VT_BUILD)/vt_held.log flow/vt_held.tcl > /dev/null
-
-# Each of those cells swapped alone and back, with what the swap breaks; a
-# report for the run record, outside make vt
-$(VT_BUILD)/trial.stamp: $(VT_BUILD)/final.odb $(VT_BUILD)/final.spef flow/vt_trial.tcl $(VT_COMMON) FORCE
-	$(flow_stamp)
-
-$(VT_BUILD)/vt_trial.txt: $(VT_BUILD)/trial.stamp | $(FLOW_LIBS) $(BACKEND_LIBS)
-	VT_TRIAL_RESULT=$@ $(VT_OPENROAD) -log $(VT_BUILD)/vt_trial.log flow/vt_trial.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # GDS and picture

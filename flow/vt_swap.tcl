@@ -50,33 +50,9 @@ if {![dict size $allowed]} {
     error "vt: no allowed pair in lef_pairs.txt"
 }
 
-proc flavour {master_name} {
-    if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base tag]} {
-        return $tag
-    }
-    return ""
-}
-
-proc flavour_name {master_name tag} {
-    regsub {_(SL|L|R)$} $master_name _$tag
-}
-
 # ----------------------------------------------------------------------------
 # Cells left alone
 # ----------------------------------------------------------------------------
-
-# A pin on a clock network in any mode marks the whole cell
-proc on_clock_network {cell} {
-    foreach pin [get_pins -quiet -of_objects $cell] {
-        foreach mode $::vt_modes {
-            sta::set_cmd_scene [sta::find_scene $mode]
-            if {[sta::is_clock $pin]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
 
 # First matching class wins; RTL register names mark the synchronizers
 proc left_alone_class {cell instance} {
