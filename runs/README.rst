@@ -155,3 +155,12 @@ column.
      - 0
      - 0
      - n/a
+   * - 16-held-cells.rst
+     - a7da579
+     - reports on the release 1.2 database of run 15: a swap trial of each of the 807 cells left below RVT, hold-buffer count, cause of the gain on the worst path; nothing signed off again
+     - +39.4 (extracted)
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - n/a

@@ -24,7 +24,10 @@ database pass except the targets script's whole-block leakage bound at SS, a lis
 within 0.05 ps of the derated netlist on all 4,248 port checks. `signoff run signoff/mildura_ldec_vt.toml --release`
 ended **SIGNOFF FAIL** on the same goal alone (29 passed, record 18 of 18), since a release allows nothing open. All
 of this ran at bd38d1a, which changes no input of a release 1.0 or ECO stage, so `make signoff` rebuilt only the
-swap (the stamps compare content).
+swap (the stamps compare content). Run 16 (runs/16-held-cells.rst) read the same database again: a per-cell trial of
+the cells left below RVT, the hold-buffer count, and the cause of the swap's gain on the worst path. From a7da579 the
+swap's procedures stand in flow/vt_modes.tcl, so `make signoff` there rebuilds the swap stage; run 16 ran it again
+from the same ECO database and got the same changes, DEF and SPEF.
 
 The open goal: the release 1.2 configuration asks for the block's leakage at TT to fall to 60% of release 1.1's
 (0.8241 mW of 1.3734 mW, run 12). The ten SRAM macros leak 128.9 uW each in their typical-only Liberty, 1.289 mW in
@@ -68,20 +71,22 @@ Open, each written down in the documents:
 
 - The whole-block leakage goal of release 1.2 and the targets script's whole-block bound at SS cannot be met while
   the macros' typical-only views give 1.289 mW (above). Both stay in as an open goal and a listed miss.
-- After the swap 807 candidate cells stay below RVT (81 SLVT, 726 LVT). 7 of them lie on the worst path, under the
-  guard; 269 lie on paths of 50 ps or more, where the cause (a side path, a slew limit or a batch of the second pass)
-  was not traced cell by cell (run 15, `make vt-held`).
+- After the swap 807 candidate cells stay below RVT (81 SLVT, 726 LVT). Swapped alone, 779 of them would
+  take a path through themselves under the 40 ps guard (a median of 19.9 ps lost), 4 break a slew limit and 24 LVT
+  cells break nothing; the swap's blame rule put those 24 back with their neighbours, about 0.1% of the standard
+  cells' leakage (run 16, `make vt-held`).
 - The worst slew at SS after the swap is 0.317 ns against 0.32 ns, and 647 func endpoints at SS now lie under 50 ps
   (26 before).
 - Detailed routing does not repeat from one build of release 1.0 to the next, even on one machine at 8 threads, while
   synthesis, placement, the clock tree and global routing do. Over five builds, setup at SS spread from +30.1 to +37.7
   ps (+35.3 ps in run 14) and hold at FF from +12.9 to +13.9 ps; the lower figures are what a rebuild keeps.
 - The worst setup path at SS is one register, g_engine[1] list_store write_count[0], through the shadow list's row
-  decode and two BUFx2 of 40 loads each. Splitting that load would take it off the routing; it is a netlist change
+  decode and two BUFx2 of 40 loads each. The swap took it from +35.35 to +39.38 ps without touching it, because RVT
+  inputs load those nets less (run 16). Splitting that load would take it off the routing; it is a netlist change
   for a later release, like the sorter and LRP paths that hold most of the remaining low-threshold cells.
 - 5,254 of the 5,552 route-stage hold buffers could go with every hold check at least +10 ps at SS, TT and FF, by an
-  STA estimate on run 14's release 1.2 database (`make hold-buffers`); removing them is a netlist change for a later
-  release.
+  STA estimate on the shipped release 1.2 database (run 16, as in run 14, `make hold-buffers`); removing them is a
+  netlist change for a later release.
 - The held ECO routing leaves 363 checker markers in its box that name no net of the ECO, all within 33 nm of the
   checker's tile edges (run 14, by rule and layer). All 363 are also found on the same build's release 1.0 database
   (run 15), so they predate the ECO. Sign-off's routing check finds no violation.
@@ -90,7 +95,8 @@ Open, each written down in the documents:
 - The hand-off's shift SDC leaves 256 gate test-enable pins and 2 reset synchronizer inputs unconstrained (4,096
   registers behind the gates are timed).
 - CI from a clean clone of bd38d1a with an empty HOME: 20 passed, 0 failed (41 minutes, beside the release run);
-  later commits add `make vt-held` and change documents and records.
+  later commits add `make vt-held`, move the swap's procedures and change documents and records (CI at a7da579:
+  20 passed, 0 failed, 41 minutes).
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - The GDS references the SRAM macros without their layout, which the chip merges.
@@ -185,7 +191,7 @@ its Python module, Python 3 with pytest and docutils, and the ASAP7 platform und
 | `make vt` | the threshold swap on the ECO database into build/vt/: footprint check of the SLVT, LVT and RVT pairs (lef_pairs.txt), the swap by setup slack in all four modes at SS with a 40 ps guard (flow/vt_swap.tcl), database, DEF, parasitics and GDS, timing, limits and leakage before and after at SS, TT and FF (vt_report.txt, which fails the stage on a miss), and a picture by threshold flavour (vt.png) |
 | `make vt-signoff` | `make vt`, `signoff run signoff/mildura_ldec_vt.toml`, then the own checks on the swapped database (`make vt-own-checks`: scan shift, BIST on the netlist, four-state reset, targets with leakage at SS and the endpoints near the guard, floorplan and scan targets, and the swap list against sign-off's resize count) |
 | `make handoff` | the hand-off views of the shipped database, build/vt/, into build/handoff/, each read back by its consumer (doc/integration.rst, section 9) |
-| `make vt-held` | the cells that stay SLVT or LVT after the swap, off the clock network, with the worst setup path at SS through each, into build/vt/vt_held.txt (about 30 minutes) |
+| `make vt-held` | the cells that stay SLVT or LVT after the swap, off the clock network, with the worst setup path at SS through each and what a swap of each alone would break, into build/vt/vt_held.txt (about 50 minutes) |
 | `make hold-buffers` | an STA count of the route-stage hold buffers that the shipped database could spare with every hold check at least +10 ps at SS, TT and FF, by location (nothing is removed) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt from committed files.
