@@ -22,6 +22,15 @@ swap raised the worst setup slack. Nothing was signed off again, and the figures
    * - flow/vt_swap.tcl after its procedures moved to vt_modes.tcl, on the ECO database of run 15
      - a7da579
      - same 36,695 changes, DEF and SPEF as run 15 (1,281 s)
+   * - ``make signoff`` in the clone of run 15 (2 h 40 min; the swap stage and its checks rebuilt, nothing else)
+     - b6b8c11
+     - release 1.0 SIGNOFF PASS, 29 passed (record 17 of 17); ECO SIGNOFF PASS, 30 passed ([frozen] 8 of 8, record
+       17 of 17); swap SIGNOFF OPEN, 29 passed, open only goals (leakage_power_mw 1.3091 mW), [frozen] 27 of 27,
+       record 18 of 18; own checks pass except the targets script's whole-block leakage at SS (23 of 24), as in
+       run 15; the rebuilt swap's change list and vt_report.txt equal run 15's
+   * - CI from a clean clone with an empty HOME (``.ci/run``)
+     - a7da579, b6b8c11
+     - 20 passed, 0 failed at each (41 and 46 min)
 
 1 Cells left below RVT
 ======================
@@ -114,7 +123,9 @@ second of them 8.6 ps earlier. Sign-off's reports give the figures below, from t
 The threshold tag, the name of a cell's twin and the clock-network test were defined in both the swap and its
 report, and now stand once in flow/vt_modes.tcl. The swap run again from the ECO database of run 15 with the moved
 procedures gave the same 36,695 changes, the same DEF and the same SPEF as run 15. Because the swap's script
-changed, a ``make signoff`` at a7da579 or later rebuilds the swap stage and signs it off again.
+changed, a ``make signoff`` at a7da579 or later rebuilds the swap stage and signs it off again. Such a run at
+b6b8c11, in the clone of run 15, rebuilt the swap and its before-and-after checks and nothing else, and ended as run
+15 did (Table 1).
 
 5 Open
 ======

@@ -26,8 +26,9 @@ ended **SIGNOFF FAIL** on the same goal alone (29 passed, record 18 of 18), sinc
 of this ran at bd38d1a, which changes no input of a release 1.0 or ECO stage, so `make signoff` rebuilt only the
 swap (the stamps compare content). Run 16 (runs/16-held-cells.rst) read the same database again: a per-cell trial of
 the cells left below RVT, the hold-buffer count, and the cause of the swap's gain on the worst path. From a7da579 the
-swap's procedures stand in flow/vt_modes.tcl, so `make signoff` there rebuilds the swap stage; run 16 ran it again
-from the same ECO database and got the same changes, DEF and SPEF.
+swap's procedures stand in flow/vt_modes.tcl, so `make signoff` there rebuilds the swap stage. `make signoff` at
+b6b8c11 in the same clone rebuilt the swap with the same 36,695 changes and ended as run 15 did: release 1.0 and the
+ECO SIGNOFF PASS, the swap SIGNOFF OPEN on the same goal alone (run 16).
 
 The open goal: the release 1.2 configuration asks for the block's leakage at TT to fall to 60% of release 1.1's
 (0.8241 mW of 1.3734 mW, run 12). The ten SRAM macros leak 128.9 uW each in their typical-only Liberty, 1.289 mW in
@@ -60,9 +61,9 @@ every release wire held (flow/eco_route.py).
 | full RTL at ENGINES = 4, testbench with twelve runs, TAP unit testbench | closed, all pass, on 1.0 and on the ECO sources |
 | coverage and mutants | pass on 1.0 and on the ECO sources (99.7% lines, 99.7% branches; mutants 28 of 30 and 18 of 20), in CI |
 | constraints for func, shift, capture and bist; flow to GDS | closed |
-| release 1.0 sign-off, rebuilt from an empty build folder | SIGNOFF PASS (run 15, database of run 14) |
-| mask-hold ECO (release 1.1) | SIGNOFF PASS with [frozen] judged (run 15, database of run 14) |
-| threshold swap (release 1.2): stage, sign-off configuration | SIGNOFF OPEN on the whole-block leakage goal, [frozen] passed, every other check passed (run 15) |
+| release 1.0 sign-off, rebuilt from an empty build folder | SIGNOFF PASS (run 15, database of run 14; again at b6b8c11 in run 16) |
+| mask-hold ECO (release 1.1) | SIGNOFF PASS with [frozen] judged (run 15, database of run 14; again at b6b8c11 in run 16) |
+| threshold swap (release 1.2): stage, sign-off configuration | SIGNOFF OPEN on the whole-block leakage goal, [frozen] passed, every other check passed (run 15; the same at b6b8c11 in run 16) |
 | own checks: scan shift, BIST on the netlist, four-state reset, targets, TAP unit | pass on all three final netlists, except the whole-block leakage bound at SS on release 1.2 (run 15) |
 | hand-off views from the swapped database (`make handoff`) | 18 of 18 files built and read back from the release 1.2 database; abstracts within 0.05 ps of the derated netlist on 4,248 port checks (run 15) |
 | release 1.2 (`--release` on the swap configuration) | SIGNOFF FAIL on the whole-block leakage goal alone, 29 passed (run 15); it cannot pass while that goal is open |
@@ -95,8 +96,8 @@ Open, each written down in the documents:
 - The hand-off's shift SDC leaves 256 gate test-enable pins and 2 reset synchronizer inputs unconstrained (4,096
   registers behind the gates are timed).
 - CI from a clean clone of bd38d1a with an empty HOME: 20 passed, 0 failed (41 minutes, beside the release run);
-  later commits add `make vt-held`, move the swap's procedures and change documents and records (CI at a7da579:
-  20 passed, 0 failed, 41 minutes).
+  later commits add `make vt-held`, move the swap's procedures and change documents and records (CI at a7da579
+  and b6b8c11: 20 passed, 0 failed, 41 and 46 minutes).
 - Three surviving mutants (24, 99, 102) are argued to change no output, not proved; mutant 27 is shown harmless by an
   exhaustive enumeration on the model (specification, section 14).
 - The GDS references the SRAM macros without their layout, which the chip merges.
