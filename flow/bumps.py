@@ -2,35 +2,29 @@
 # bumps.py  Supply bump feed points for the drop analysis
 # ----------------------------------------------------------------------------
 
-import math
 import sys
+from pathlib import Path
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, str(Path(__file__).parent))
+import bump_sites  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 
-# Each rail's bumps sit on a 48 um grid and the VSS grid is offset by half of
-# it in x and y, so together they use the sites of one 24 um lattice
-SITE_PITCH = 24.0
-PAD = 16.0
+# Sites and pad size as flow/bump_sites.py gives them from flow/pdn.tcl
+PITCH, PAD = bump_sites.settings()
 FEED_LAYER = "M9"
-RAILS = {"VDD": 0, "VSS": 1}
+RAILS = ("VDD", "VSS")
 
 # Feed points along each strap under a pad, from its centre
 FEED_OFFSETS = (-6.0, 0.0, 6.0)
 
 # Whole straps of its rail that each pad must cover (flow/pdn.tcl lines them up)
 MIN_STRAPS = 2
-
-
-def sites(length):
-    """Site centres along a die edge of this length: as many as hold a whole pad, centred."""
-    count = math.floor((length - PAD) / SITE_PITCH) + 1
-    first = (length - SITE_PITCH * (count - 1)) / 2
-    return [first + SITE_PITCH * index for index in range(count)]
 
 
 # ----------------------------------------------------------------------------
@@ -46,39 +40,36 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 width, height = die.dx() / dbu, die.dy() / dbu
 
-columns = sites(width)
-rows = sites(height)
+bumps = bump_sites.sites(width, height)
+columns = bump_sites.centres(width, PITCH, PAD)
+rows = bump_sites.centres(height, PITCH, PAD)
 
 # ----------------------------------------------------------------------------
 # Straps under each pad
 # ----------------------------------------------------------------------------
 
 sources = {}
-for rail, parity in RAILS.items():
+for rail in RAILS:
     straps = []
     for swire in block.findNet(rail).getSWires():
         for box in swire.getWires():
             if not box.isVia() and box.getTechLayer().getName() == FEED_LAYER:
                 straps.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
     points = []
-    for column, x in enumerate(columns):
-        for row, y in enumerate(rows):
-            if column % 2 != parity or row % 2 != parity:
-                continue
-            under = [strap for strap in straps if strap[0] >= x - PAD / 2 and strap[2] <= x + PAD / 2
-                     and strap[1] < y + PAD / 2 and strap[3] > y - PAD / 2]
-            if len(under) < MIN_STRAPS:
-                raise SystemExit(f"bumps: {len(under)} whole {FEED_LAYER} straps of {rail} lie under the pad at "
-                                 f"({x:.3f}, {y:.3f}), against {MIN_STRAPS}")
-            # A strap ends at the core edge, inside the pads of the outer row
-            for strap in under:
-                centre = (max(strap[0], x - PAD / 2) + min(strap[2], x + PAD / 2)) / 2
-                along = sorted({min(max(y + offset, strap[1] + 0.5), strap[3] - 0.5) for offset in FEED_OFFSETS})
-                points += [(round(centre, 3), round(value, 3)) for value in along]
+    pads = [(x, y) for site_rail, x, y in bumps if site_rail == rail]
+    for x, y in pads:
+        under = [strap for strap in straps if strap[0] >= x - PAD / 2 and strap[2] <= x + PAD / 2
+                 and strap[1] < y + PAD / 2 and strap[3] > y - PAD / 2]
+        if len(under) < MIN_STRAPS:
+            raise SystemExit(f"bumps: {len(under)} whole {FEED_LAYER} straps of {rail} lie under the pad at "
+                             f"({x:.3f}, {y:.3f}), against {MIN_STRAPS}")
+        # A strap ends at the core edge, inside the pads of the outer row
+        for strap in under:
+            centre = (max(strap[0], x - PAD / 2) + min(strap[2], x + PAD / 2)) / 2
+            along = sorted({min(max(y + offset, strap[1] + 0.5), strap[3] - 0.5) for offset in FEED_OFFSETS})
+            points += [(round(centre, 3), round(value, 3)) for value in along]
     sources[rail] = points
-    pads = sum(1 for column in range(len(columns)) for row in range(len(rows))
-               if column % 2 == parity and row % 2 == parity)
-    print(f"bumps: {rail} {pads} pads, {len(points)} feed points")
+    print(f"bumps: {rail} {len(pads)} pads, {len(points)} feed points")
 
 # ----------------------------------------------------------------------------
 # Write
@@ -90,7 +81,7 @@ lines = [
     "# " + "-" * 76,
     "",
     f"# Die {width:.3f} x {height:.3f} um; site centres x {', '.join(f'{x:.3f}' for x in columns)}",
-    f"# and y {', '.join(f'{y:.3f}' for y in rows)}. VDD takes even sites in both axes, VSS odd ones.",
+    f"# and y {', '.join(f'{y:.3f}' for y in rows)}. " + bump_sites.RULE,
     "# Each 16 um pad feeds the two M9 straps of its rail beneath it at three points each.",
     "",
     "[power]",

@@ -2,11 +2,15 @@
 # check_targets.py  Floorplan and scan targets on the placed design
 # ----------------------------------------------------------------------------
 
+import math
 import re
 import sys
 from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).parent))
+import bump_sites  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -32,6 +36,9 @@ EDGES = {
 }
 
 SIGNAL_TOP_LAYER = "M7"
+
+# Supply bumps of both rails on one array of this pitch (requirements)
+BUMP_PITCH = 48.0
 POWER_ONLY_LAYERS = ("M8", "M9")
 
 # Flops that stay out of scan, with the reason
@@ -231,6 +238,24 @@ for net in placed.getNets():
         if layers & set(POWER_ONLY_LAYERS):
             high_signals.append(net.getName())
 report("signals_on_power_layers", len(high_signals), not high_signals, "; ".join(high_signals[:3]))
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# The sites that flow/bump_sites.py gives for this die from the settings of
+# flow/pdn.tcl, the same that flow/bumps.py feeds the drop analysis from
+bumps = bump_sites.sites(width, height)
+rails = ", ".join(f"{rail} {sum(1 for site in bumps if site[0] == rail)}" for rail in ("VDD", "VSS"))
+if len(bumps) < 2 or {site[0] for site in bumps} != {"VDD", "VSS"}:
+    report("bump_site_spacing", f"{len(bumps)} sites ({rails})", False, "both rails need bumps")
+else:
+    closest, first, second = min((math.dist(a[1:], b[1:]), a, b) for index, a in enumerate(bumps)
+                                 for b in bumps[index + 1:])
+    report("bump_site_spacing", f"{closest:.3f} um closest, {len(bumps)} sites ({rails})",
+           closest >= BUMP_PITCH - 1e-6,
+           f"target {BUMP_PITCH:.0f} um; {first[0]} at ({first[1]:.3f}, {first[2]:.3f}) and "
+           f"{second[0]} at ({second[1]:.3f}, {second[2]:.3f})")
 
 # ----------------------------------------------------------------------------
 # Scan
