@@ -9,7 +9,7 @@ from pathlib import Path
 SETTINGS = Path(__file__).parent / "pdn.tcl"
 
 # How the two rails share the sites, in words for generated files
-RULE = "VDD takes even sites in both axes, VSS odd ones."
+RULE = "VDD takes the sites whose column and row add up to an even number, VSS the others."
 
 
 def settings():
@@ -32,14 +32,11 @@ def centres(length, pitch, pad):
 
 
 def sites(width, height):
-    """Each bump as (rail, x, y) in um. Each rail's bumps sit on a grid of twice
-    the pitch, VSS offset by one pitch in x and y from VDD."""
+    """Each bump as (rail, x, y) in um. Both rails share one array of the pitch,
+    alternating along its rows and columns."""
     pitch, pad = settings()
     result = []
     for column, x in enumerate(centres(width, pitch, pad)):
         for row, y in enumerate(centres(height, pitch, pad)):
-            if column % 2 == 0 and row % 2 == 0:
-                result.append(("VDD", x, y))
-            elif column % 2 == 1 and row % 2 == 1:
-                result.append(("VSS", x, y))
+            result.append(("VDD" if (column + row) % 2 == 0 else "VSS", x, y))
     return result

@@ -20,28 +20,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top straps under the bumps
 # ----------------------------------------------------------------------------
 
-# Each rail's 16 um pads sit on a 48 um grid, VSS offset by 24 um in x and y,
-# centred on the die as in flow/bumps.py. M9 straps every 9.6 um per rail put
-# two straps of its own rail under every pad, 4.8 um either side of its centre,
-# since 24 um is two and a half pitches. M9 is 0.4 ohm a square, so a pad fed
-# through a single strap drops twice as much.
-set bump_pitch  24.0
+# The supply bumps of both rails share one array of 48 um pitch, centred on
+# the die, with 16 um pads; flow/bump_sites.py reads these two settings and
+# gives VDD the sites whose column and row add up to an even number, VSS the
+# others. M8 and M9 straps every 8 um per rail, the two rails 4 um apart, put
+# two whole straps of each rail under every pad, 2 and 6 um either side of its
+# centre, since 48 um is six pitches. Both layers hold no signal wire, so the
+# straps take the rule deck's widest M8 and M9, 2 um.
+set bump_pitch  48.0
 set bump_pad    16.0
-set m9_pitch    9.6
-set m9_width    1.6
+set top_pitch   8.0
+set top_width   2.0
+
+# The first site along an edge, as in flow/bump_sites.py
+proc first_bump_site {length} {
+    global bump_pitch bump_pad
+    set sites [expr {int(floor(($length - $bump_pad) / $bump_pitch)) + 1}]
+    return [expr {($length - $bump_pitch * ($sites - 1)) / 2}]
+}
 
 set die_box     [[ord::get_db_block] getDieArea]
-set die_width   [expr {[$die_box dx] / 1000.0}]
-set core_x      [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
-set bump_sites  [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
-set first_site  [expr {($die_width - $bump_pitch * ($bump_sites - 1)) / 2}]
+set core_box    [[ord::get_db_block] getCoreArea]
+set first_x     [first_bump_site [expr {[$die_box dx] / 1000.0}]]
+set first_y     [first_bump_site [expr {[$die_box dy] / 1000.0}]]
 
-# pdngen lays VSS first, at the offset, and VDD half a pitch to its east
-set vss_strap   [expr {$first_site + $bump_pitch - $m9_pitch / 2}]
-set m9_offset   [expr {fmod($vss_strap - $core_x, $m9_pitch)}]
-set m9_spacing  [expr {$m9_pitch / 2 - $m9_width}]
-puts [format "pdn: M9 straps every %.1f um per rail from %.3f um, first VSS pad at x %.3f um" \
-          $m9_pitch [expr {$core_x + $m9_offset}] [expr {$first_site + $bump_pitch}]]
+# pdngen lays VSS first, at the offset, and VDD half a pitch further on: VSS
+# is centred a quarter pitch past each site and VDD a quarter pitch before it
+set top_spacing [expr {$top_pitch / 2 - $top_width}]
+set m9_offset   [expr {fmod($first_x + $top_pitch / 4 - $top_width / 2 - [$core_box xMin] / 1000.0, $top_pitch)}]
+set m8_offset   [expr {fmod($first_y + $top_pitch / 4 - $top_width / 2 - [$core_box yMin] / 1000.0, $top_pitch)}]
+puts [format "pdn: bumps every %.1f um from (%.3f, %.3f) um; M8 and M9 straps %.1f um wide every %.1f um per rail" \
+          $bump_pitch $first_x $first_y $top_width $top_pitch]
 
 # ----------------------------------------------------------------------------
 # Standard cell grid
@@ -53,8 +62,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0     -fol
 add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4   -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4   -offset 0.513 -spacing 0.096
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8  -offset 1.0   -spacing 0.544
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 12.0  -offset 2.0   -spacing 4.4
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -spacing $m9_spacing
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset $m8_offset -spacing $top_spacing
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $m9_offset -spacing $top_spacing
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
