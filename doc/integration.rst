@@ -207,7 +207,7 @@ specification, section 8.
      - condition
    * - rst_n
      - 8 clk cycles
-     - clk running
+     - clk running; at power-up and after scan test, released after 4 rising edges of ring_clk with ring_rst_n low
    * - ring_rst_n
      - 8 ring_clk cycles
      - ring_clk running
@@ -216,15 +216,17 @@ specification, section 8.
      - needs no tck edge, and is released with tck low or stopped, at least 10 ns before the next rising edge
 
 At power-up all three resets are held low while the clocks start, for at least the lengths of Table 3 once the clocks
-run. The releases may come in any order. rst_n and ring_rst_n are synchronized inside the block and need no timing
-against their clocks. trst_n drives the TAP flops' asynchronous reset directly, so its release must keep the 10 ns
+run. At power-up, and after scan test, rst_n is released only after ring_clk has given 4 rising edges with ring_rst_n
+low, so that the ring logic is cleared before the clk logic samples its ports. The releases may otherwise come in any
+order. rst_n and ring_rst_n are synchronized inside the block and need no timing against their clocks. trst_n drives the TAP flops' asynchronous reset directly, so its release must keep the 10 ns
 from the next rising tck edge, and tap_tms is held at 1 across the release so that the controller stays in
 Test-Logic-Reset. Five rising edges of tck with tap_tms at 1 also put the TAP in Test-Logic-Reset, which selects
 IDCODE and clears BIST_CTRL on the following falling edge, as trst_n does.
 
 After rst_n and ring_rst_n are both released, the first configuration transfer lands within 13 ring_clk cycles and
-9 clk cycles of the later release, about 113 ns. Codewords before that are dropped and counted, and the intake
-accepts from the first codeword with llr_in_sof = 1 after it. A sector start sampled at the first edge after rst_n is
+9 clk cycles of the later release, about 113 ns. Until then codewords are dropped and counted, unless the reset of
+the ring logic has already delivered the defaults and opened the intake. The intake accepts from the first codeword
+with llr_in_sof = 1 after the intake opens. A sector start sampled at the first edge after rst_n is
 accepted only when the transfer has already landed, which depends on the phase of the handshake. The detector should
 therefore start its first sector after this time. Configuration written over the ring before the first sector is in
 use for it when the write comes at least 8 ring_clk cycles and 4 clk cycles before that sector's first codeword.
@@ -298,9 +300,10 @@ half a cycle late and hold is met across the two clock trees. The reset synchron
 scanned.
 
 Each chain reaches its scan_out port through an AND gate with test_mode, so scan_out is 0 in functional use and
-follows the chain when test_mode is 1. In the RTL scan_out is 0. scan_en opens every clock gate. test_mode makes
-every reset synchronizer's output follow its pin, so rst_n and ring_rst_n reach the logic directly in shift and
-capture, and the tester holds them static around each capture clock.
+follows the chain when test_mode is 1. In the RTL scan_out is 0. scan_en opens every clock gate. With test_mode at 1
+the pin of rst_n or ring_rst_n replaces the output of the two flops with asynchronous reset and still passes through
+the two plain flops, so the logic is cleared at the 3rd rising edge after the pin falls and samples its ports from
+the 3rd after it rises. The tester holds both pins static around each capture clock.
 
 Shift runs at 100 MHz on clk and ring_clk together (10 ns), so one load of the 719-flop chains takes 719 shift
 cycles, 7.19 us. Capture runs clk at 943 ps and ring_clk at 8 ns, with scan_en at 0. In run 08 the shift mode has

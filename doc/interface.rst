@@ -175,7 +175,7 @@ load.
      - clk
      - south
      - constant in each mode
-     - Bypasses the reset synchronizers. 0 in functional use.
+     - Bypasses the two flops with asynchronous reset of each reset synchronizer. 0 in functional use.
    * - scan_in
      - in
      - 16
@@ -306,7 +306,9 @@ Table 3 is the register map. Unused data bits read as 0.
      - 0
      - [31:16] of CW_EMPTY, from the holding register
 
-The four counters are 32 bits wide in the clk domain, wrap, and are cleared by rst_n only. A free-running toggle
+The four counters are 32 bits wide in the clk domain, wrap, and are cleared by rst_n only. CW_IN and CW_DROP count an
+input beat at the 2nd clk edge after the edge that samples it, and CW_OUT and CW_EMPTY count an output beat at the
+edge after it. A free-running toggle
 handshake copies all four, taken in one clk cycle, into a snapshot in the ring domain continually. A read returns a
 snapshot taken no more than 8 ring_clk cycles before the read frame arrives. The exception is the start of the ring
 domain after ring_rst_n, when the snapshot is 0 until the first copy after the reset lands (Table 10). Reading a _LO address returns bits
@@ -459,8 +461,8 @@ Mildura-LDEC specification, section 11. busy and done reach tck through two-flop
 5 Reset behaviour at the ports
 ==============================
 
-Table 9 gives each port's behaviour while the logic behind it is in reset and when that reset ends. The logic of
-clk and ring_clk is cleared at the 3rd rising edge after the pin falls, and the 5th rising edge after the pin rises
+Table 9 gives each port's behaviour while the logic behind it is in reset and when that reset ends. With test_mode
+at 0, the logic of clk and ring_clk is cleared at the 3rd rising edge after the pin falls, and the 5th rising edge after the pin rises
 is the first edge at which it samples its ports.
 
 .. list-table:: Table 9  Ports in reset
@@ -494,7 +496,8 @@ is the first edge at which it samples its ports.
      - 0 while trst_n is 0.
    * - scan_in, scan_out, scan_en, test_mode
      - none
-     - Not reset. test_mode = 1 makes every reset synchronizer's output follow its pin.
+     - Not reset. test_mode = 1 takes the two flops with asynchronous reset out of each reset synchronizer
+       (Mildura-LDEC specification, section 8).
 
 6 Requests that meet
 ====================
@@ -512,7 +515,8 @@ free.
      - The write wins. The read waits one cycle, and the dispatch with it, as the latency contract states.
    * - Codeword arriving at a full buffer
      - Dropped and counted in CW_DROP, and the intake enters drop-until-sof state. A slot being read counts as
-       full until its read data has been captured.
+       full until its read data has been captured. A codeword sampled at the edge that captures a slot's read data
+       can take that slot.
    * - Dispatch to an engine whose previous codeword is still in its list store
      - The engine accepts only 32 cycles after its previous dispatch. Its list bank toggle has flipped, so the new
        list is written to one bank while the old one is read from the other.
@@ -538,10 +542,13 @@ free.
      - The intake closes when the start is seen in clk, and codewords from then on are dropped and counted.
        Codewords accepted before are decoded and output. BIST takes the macros only once the buffer is empty and the
        engines and output are idle. Afterwards the intake reopens, in drop-until-sof state if anything was dropped.
+       A codeword sampled at the edge where busy rises, the 3rd clk edge after start rises, is dropped, and one
+       sampled at the edge where done rises is accepted.
    * - BIST start while BIST runs
      - No effect on the run, because a start fires only when BIST is idle. If start went to 0 and back to 1 during
-       the run, one new run starts when the current one ends, with the mask held then. If start stayed at 1, nothing
-       more happens.
+       the run, one new run starts when the current one ends, with the mask held then. The queued run starts at the
+       edge after done rises, so a codeword sampled at the edge where done rises is accepted and decoded before the
+       queued run takes the macros. If start stayed at 1, nothing more happens.
    * - BIST_CTRL mask rewritten while start is 1
      - From release 1.1 the write's mask bits are ignored and start is written. A start queued during a run
        therefore tests the mask written with its 0-to-1 write, and the fail bits follow that mask. Release 1.0 loads
@@ -558,8 +565,10 @@ free.
    * - trst_n alone
      - As in the Mildura-LDEC specification, Table 7. start goes to 0, which arms the detector for the next start.
    * - Resets together, in any order of release
-     - Each domain as alone. The intake opens at the first configuration transfer that lands once both clk and
-       ring_clk logic are out of reset, and then accepts from the next codeword with llr_in_sof = 1.
+     - Each domain as alone. The intake opens at the first configuration transfer that lands once clk logic is out
+       of reset, as after rst_n alone. While ring_clk logic is in reset, that can be the transfer of the defaults
+       that its reset makes (Mildura-LDEC specification, Table 8). The intake then accepts from the next codeword
+       with llr_in_sof = 1.
    * - Ring frame in the first cycle after ring_rst_n
      - A frame sampled at the 5th rising edge after ring_rst_n rises is handled normally. A read returns the
        register defaults. A counter read sampled at the 5th to 8th edge returns 0, and from the 9th edge a counter

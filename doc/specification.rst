@@ -317,7 +317,8 @@ Table 6 gives the latency measured by the testbench on the RTL.
 
 A codeword is dropped, which means it is not written and is counted in CW_DROP, in these cases:
 
-* the buffer is full (a slot is free again only after its read data has been captured),
+* the buffer is full (a slot is free again only after its read data has been captured, and a codeword sampled at
+  the edge that captures a slot's read data can take that slot),
 * the intake is closed, which it is while a BIST run is pending or running, and after rst_n until the first
   configuration transfer has landed,
 * the intake is in drop-until-sof state.
@@ -374,7 +375,8 @@ transfer while the logic behind it is in reset.
        completes. Five rising edges of tck with tap_tms at 1 give the same state on the next falling edge.
 
 When the resets are asserted together, each domain behaves as in Table 7 and the releases may come in any order. The
-intake opens at the first configuration transfer that lands once both clk and ring_clk logic are out of reset.
+intake opens at the first configuration transfer that lands once clk logic is out of reset, as after rst_n alone.
+While ring_clk logic is in reset, that can be the transfer of the defaults that its reset makes (Table 8).
 
 The rst_n and ring_rst_n pins each drive a reset synchronizer of two flops with asynchronous reset, followed by two
 plain flops without reset. Assertion and release therefore both reach the logic on a clock edge, and the logic flops
@@ -383,7 +385,9 @@ internal reset is asserted 2 edges after the pin falls and released 4 edges afte
 flop acts on it at the following edge, so the logic is cleared at the 3rd rising edge after the pin falls, and the
 5th rising edge after the pin rises is the first edge at which the logic samples its ports. Outputs such as
 llr_out_valid and ring_out_valid are 0 from the 3rd edge. In silicon each count can be one edge longer when the first
-flop of a synchronizer resolves late. When test_mode is 1 the synchronizer's output is the pin.
+flop of a synchronizer resolves late. With test_mode at 1 the pin replaces the output of the two flops with
+asynchronous reset and still passes through the two plain flops, so the logic is cleared at the 3rd rising edge
+after the pin falls and samples its ports from the 3rd after it rises.
 
 Two free-running toggle handshakes cross between clk and ring_clk, and Table 8 gives how each behaves under a reset
 of one side. In both, the ring side owns the request toggle, and the clk side's request synchronizer and acknowledge
@@ -452,7 +456,10 @@ derives them by counting, in series, the edges needed while the pin is low, whic
        pointers and the BIST start detector. 1 edge for a buffer or list read issued before the clear to return,
        with every macro enable then low. 2 edges to refill the clk-side synchronizers of the configuration request,
        the snapshot request and the BIST start from their source domains, so that no acknowledge or start detector
-       acts on a power-up value when the reset ends. These 7 edges are rounded up to 8.
+       acts on a power-up value of those synchronizers when the reset ends. These 7 edges are rounded up to 8. The
+       ring logic keeps its power-up values until ring_rst_n clears it. At power-up, and after scan test, rst_n is
+       released only after ring_clk has given 4 rising edges with ring_rst_n low, so that the ring logic is
+       cleared before the clk logic samples its ports.
      - 8 clk cycles
    * - ring_rst_n
      - 3 edges for the assertion to reach the logic, 2 through the plain flops and 1 for a first flop that resolves
@@ -618,7 +625,9 @@ cycles plus a few cycles of drain check, flush and finish, about 2.4 us at 943 p
 the dispatch order restart, so the next accepted codeword is k = 0 and goes to engine 0. The engines keep their
 dispatch counts. The intake reopens, in drop-until-sof state if anything was dropped. A start that fires while a run
 is in progress cannot occur, because the detector fires only when BIST is idle. When start goes to 0 and back to 1
-during a run, one new run starts when the current one ends, with the mask held at that moment. From release 1.1 that
+during a run, one new run starts when the current one ends, with the mask held at that moment. The queued run
+starts at the edge after done rises, so a codeword sampled at the edge where done rises is accepted and decoded
+before the queued run takes the macros. From release 1.1 that
 is the mask of the write that set start from 0 to 1. When start stays at 1, nothing more happens. The start, mask and
 status bits are specified in the Mildura-LDEC interface, section 4.
 
