@@ -44,11 +44,11 @@ set core_box    [[ord::get_db_block] getCoreArea]
 set first_x     [first_bump_site [expr {[$die_box dx] / 1000.0}]]
 set first_y     [first_bump_site [expr {[$die_box dy] / 1000.0}]]
 
-# pdngen lays VSS first, at the offset, and VDD half a pitch further on: VSS
-# is centred a quarter pitch past each site and VDD a quarter pitch before it
+# pdngen centres VSS on the offset and VDD half a pitch further on: VSS is
+# centred a quarter pitch past each site and VDD a quarter pitch before it
 set top_spacing [expr {$top_pitch / 2 - $top_width}]
-set m9_offset   [expr {fmod($first_x + $top_pitch / 4 - $top_width / 2 - [$core_box xMin] / 1000.0, $top_pitch)}]
-set m8_offset   [expr {fmod($first_y + $top_pitch / 4 - $top_width / 2 - [$core_box yMin] / 1000.0, $top_pitch)}]
+set m9_offset   [expr {fmod($first_x + $top_pitch / 4 - [$core_box xMin] / 1000.0, $top_pitch)}]
+set m8_offset   [expr {fmod($first_y + $top_pitch / 4 - [$core_box yMin] / 1000.0, $top_pitch)}]
 puts [format "pdn: bumps every %.1f um from (%.3f, %.3f) um; M8 and M9 straps %.1f um wide every %.1f um per rail" \
           $bump_pitch $first_x $first_y $top_width $top_pitch]
 
