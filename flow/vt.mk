@@ -53,9 +53,9 @@ $(VT_BUILD)/swap.stamp: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(VT_BUIL
 $(VT_BUILD)/final.odb: $(VT_BUILD)/swap.stamp | $(FLOW_LIBS) $(BACKEND_LIBS)
 	@echo "vt: swap"
 	@start=$$(date +%s); \
-	$(VT_OPENROAD) -log $(VT_BUILD)/swap.log flow/vt_swap.tcl > /dev/null; \
+	$(VT_OPENROAD) -log $(VT_BUILD)/swap.log flow/vt_swap.tcl > $(VT_BUILD)/swap.stdout 2>&1; \
 	status=$$?; grep -h "^vt:" $(VT_BUILD)/swap.log; \
-	if [ $$status -ne 0 ]; then rm -f $@; fi; \
+	if [ $$status -ne 0 ]; then grep -h "^Error" $(VT_BUILD)/swap.stdout; rm -f $@; fi; \
 	echo "vt: swap took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # ----------------------------------------------------------------------------

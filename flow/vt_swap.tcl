@@ -214,7 +214,8 @@ proc path_culprits {path batch} {
                 lappend on_path [list [expr {$arrival - $previous}] $name]
             }
         }
-        if {[get_property $pin direction] eq "output"} {
+        # Every net of the path, the one from an input port included
+        if {[get_property $pin direction] eq "output" || $previous eq ""} {
             foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
                 set cell [sta::sta_to_db_inst [get_cells -of_objects $load]]
                 if {$cell ne "NULL" && [dict exists $batch [$cell getName]]} {
@@ -326,7 +327,14 @@ foreach pass_setting $passes {
                 }
                 set culprits [lsort -unique $culprits]
                 if {![llength $culprits]} {
-                    error "vt: [llength $paths] paths and [llength $pins] limits broken with no swapped cell to blame"
+                    # Nothing of the batch on or beside what broke: the whole
+                    # batch goes back, which restores the round's start
+                    if {![dict size $batch]} {
+                        error "vt: [llength $paths] paths and [llength $pins] limits broken with no swapped cell to blame"
+                    }
+                    puts [format "vt: pass %d round %2d: %d paths and %d limits broken name no cell of the batch; its %d cells go back" \
+                              $pass [expr {$round}] [llength $paths] [llength $pins] [dict size $batch]]
+                    set culprits [dict keys $batch]
                 }
                 foreach name $culprits {
                     lassign [dict get $batch $name] instance master_name
