@@ -83,10 +83,11 @@ runs/.
      - Bump grids placed from the die origin leave pads hanging off the die and a corner far from any VSS pad. A
        sheet estimate gives 3.4% drop against 3%.
      - medium
-     - The two grids are placed as one centred 24 um lattice, with every pad whole on the die. The M9 straps run
-       every 9.6 um per rail from that lattice, so that every pad covers two whole straps of its rail (Table 5, F2).
+     - The bumps of both rails are placed as one centred 48 um array, with every pad whole on the die (F4). The M8
+       and M9 straps run every 8 um per rail from that array, so that every pad covers two whole M9 straps of its
+       rail (Table 5, F2).
      - Static IR drop with the bumps as sources, from the first routed run on.
-     - covered by signoff ir (run 07: VDD 1.16%, VSS 2.05%, against 2.4%)
+     - covered by signoff ir (run 17: VDD 1.36%, VSS 1.42%, against 2.4%)
    * - 9
      - ASAP7 scan flops have no asynchronous reset, so the reset synchronizers cannot be scan flops.
      - low
@@ -297,10 +298,10 @@ the specification, section 11 or 12, states it.
      - With M9 straps every 12 um per rail, each VSS pad reached only one strap: VSS drop 2.47% against 2.4% in
        run 05.
      - medium
-     - M9 straps every 9.6 um per rail, aligned to the bump lattice; flow/bumps.py stops when a pad covers fewer
-       than two straps of its rail, as it does on the run-06 database.
+     - M9 straps aligned to the bump sites, every 8 um per rail from the 48 um array (F4); flow/bumps.py stops when
+       a pad covers fewer than two straps of its rail, as it did on the run-06 database.
      - signoff ir
-     - covered by signoff ir (run 07, VSS 2.05%)
+     - covered by signoff ir (run 17: VDD 1.36%, VSS 1.42%, against 2.4%)
    * - F3
      - Every chain ends on a data flop with no reset, so scan_out is unknown after reset in functional use (the
        four-state netlist check failed on run 05).
@@ -308,6 +309,16 @@ the specification, section 11 or 12, states it.
      - Each chain reaches scan_out through an AND with test_mode.
      - tests/reset_x on the final netlist; the scan shift simulation passes through the gate
      - covered by tests/reset_x and the scan shift simulation (run 07)
+   * - F4
+     - Each rail's bumps sat on its own 48 um grid, the VSS grid offset by 24 um in x and y, so bumps of the two
+       rails lay 33.9 um apart, closer than the required 48 um bump pitch. The drop analysis was fed from 23 pads
+       where a 48 um array over the die holds 15.
+     - high
+     - Both rails share one centred 48 um array, VDD on the sites whose column and row add up to an even number
+       (8 pads) and VSS on the others (7). The M8 and M9 straps, 2 um wide every 8 um per rail, are laid from that
+       array. flow/check_targets.py fails when two bump sites lie closer than 48 um; it failed on the former rule.
+     - flow/check_targets.py (make check-targets, in CI); signoff ir with the new sources
+     - covered by flow/check_targets.py and signoff ir (run 17: VDD 1.36%, VSS 1.42%, against 2.4%)
 
 5 Review of the interface before hand-off
 =========================================

@@ -24,6 +24,11 @@ from the release 1.2 database, and the figures of this document that changed wit
 15's record. Table 14's comparison was repeated on the release 1.2 database, where the abstracts lie
 within 0.05 ps of the derated netlist on all 4,248 port checks.
 
+Release 1.3 (run 17, commits b047ac6 and bba8211) is release 1.2's design laid out again from the floorplan with the
+supply bumps of both rails on one 48 um array and the M8 and M9 straps laid from it (section 7). Placement, the clock
+tree, routing, the ECO and the swap were all made again on that floorplan, so its figures are run 17's: the hand-off
+views, Table 11 and the bumps of section 7 are those of release 1.3.
+
 1 Clocks
 ========
 
@@ -511,21 +516,20 @@ gives the supply shapes on each layer. Signals use M1 to M7, and run 08 routed t
      - straps 0.544 um wide, every 10.8 um per rail
      - routing
    * - M8
-     - straps 1.6 um wide, every 12 um per rail
+     - straps 2 um wide, every 8 um per rail, running west to east
      - none
    * - M9
-     - straps 1.6 um wide, every 9.6 um per rail, running north to south
+     - straps 2 um wide, every 8 um per rail, running north to south
      - none
 
 The chip routes nothing over the block on M1 to M9. Above M9, only the chip's supply bumps sit over the block.
 
-Each rail is fed from 16 um pads on a 48 um grid, with the VSS grid offset by 24 um in x and y, so that the two rails
-together use the sites of one 24 um lattice. The lattice is centred on the die, with 5 sites in x from 17.610 um and
-9 sites in y from 8.976 um. VDD takes 15 pads and VSS 8, at the positions of the Mildura-LDEC specification,
-Table 13, which are fixed with the outline. The block must be placed in the chip so that these sites lie on the
-chip's bump grid. The M9 straps are aligned to the lattice, so every pad covers two whole straps of its own rail,
-4.8 um either side of its centre. The sign-off drop analysis feeds each strap at three points under each pad,
-90 points for VDD and 48 for VSS.
+The bumps of both rails are 16 um pads on one array of 48 um pitch, centred on the die, with 3 sites in x from
+17.610 um and 5 sites in y from 8.976 um. VDD takes 8 pads and VSS 7, alternating along every row and column, at the
+positions of the Mildura-LDEC specification, Table 13, which are fixed with the outline. The block must be placed in
+the chip so that these sites lie on the chip's 48 um bump array. The M8 and M9 straps are aligned to the array, so
+every pad covers two whole M9 straps of its own rail, 2 um and 6 um either side of its centre. The sign-off drop
+analysis feeds each strap at three points under each pad, 48 points for VDD and 42 for VSS.
 
 The block's static IR drop limit is 3% per rail at 1.25 times sustained decode power, which is 2.4% at the workload's
 power. This limit covers the drop from the block's bumps to its cells only. The drop from the supply to the bumps is
@@ -544,7 +548,7 @@ that sign-off derives from the workload (the targets script). Each macro's view 
 corner, so the macros' 1.289 mW is the same at SS and TT and is an estimate. Release 1.2 moves most standard cells to
 RVT, which leaves the macros with most of the block's leakage.
 
-.. list-table:: Table 11  Power and drop (run 15, release 1.2, estimates)
+.. list-table:: Table 11  Power and drop (run 17, release 1.3, estimates)
    :header-rows: 1
    :widths: 44 20 36
 
@@ -561,19 +565,19 @@ RVT, which leaves the macros with most of the block's leakage.
      - 1.3091 mW, of which 0.0201 mW standard cells
      -
    * - leakage, SS
-     - 1.5312 mW, of which 0.2422 mW standard cells
+     - 1.5314 mW, of which 0.2424 mW standard cells
      -
-   * - static IR drop, VDD, bumps as sources
-     - 1.16%
+   * - static IR drop, VDD, 8 bumps as sources
+     - 1.36%
      - 2.4%
-   * - static IR drop, VSS, bumps as sources
-     - 2.05%
+   * - static IR drop, VSS, 7 bumps as sources
+     - 1.42%
      - 2.4%
 
 9 Hand-off views
 ================
 
-``make handoff`` writes the views of Table 12 into build/handoff/ from the shipped database, build/vt/ from release 1.2.
+``make handoff`` writes the views of Table 12 into build/handoff/ from the shipped database, build/vt/ from release 1.3.
 Each view is read back once by the tool that consumes it, and the make target fails on any error or on any warning
 about a missing object. MANIFEST.txt lists every file with its size and the result of its read-back.
 

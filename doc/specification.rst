@@ -660,48 +660,47 @@ boundary, so that the followpin rail on that boundary clears the macro's obstruc
 edges, and halos keep cells out of the pin channels only.
 
 The power grid uses M1 and M2 rails, M5 to M7 straps, which also cross the macros' M4 supply pins, and M8 and M9
-straps for power only. Signals use M1 to M7. The M8 straps are 1.6 um wide every 12 um per rail, and the M9 straps
-1.6 um wide every 9.6 um per rail, placed from the bump lattice below.
+straps for power only. Signals use M1 to M7. The M8 and M9 straps are 2 um wide every 8 um per rail, the two rails
+4 um apart, placed from the bump array below.
 
-Each rail is fed from 16 um bumps on a 48 um grid, and the VSS grid is offset from the VDD grid by 24 um in x and y.
-Together the two grids use sites of one 24 um lattice, which is placed by this rule in each axis of a die
-dimension D:
+The bumps of both rails are 16 um pads on one array of 48 um pitch, the required bump pitch, so no two bumps lie
+closer than 48 um centre to centre. The array is placed by this rule in each axis of a die dimension D:
 
-* The number of sites is n = floor((D - 16) / 24) + 1, the most that hold a whole 16 um pad.
-* The first site is at (D - 24 (n - 1)) / 2, so the sites are centred and every pad centre lies at least 8 um
+* The number of sites is n = floor((D - 16) / 48) + 1, the most that hold a whole 16 um pad.
+* The first site is at (D - 48 (n - 1)) / 2, so the sites are centred and every pad centre lies at least 8 um
   inside the die edge, which keeps the whole pad on the die.
-* VDD takes the sites with an even index in both axes and VSS those with an odd index in both axes, counted from the
-  south-west.
+* VDD takes the sites whose column and row, counted from the south-west, add up to an even number, and VSS the
+  others, so the two rails alternate along every row and column of the array.
 
-For the 131.220 x 209.952 um die, x has n = 5 sites from x = 17.61 um and y has n = 9 sites from y = 8.976 um.
-Table 13 gives the resulting pads and the distance from each die corner to the nearest pad of each rail. Both grids
-are symmetric about the middle of the die in x and in y, so all four corners are alike.
-Placing the grids from the die origin instead leaves the pads of the first column and row hanging off the die.
+For the 131.220 x 209.952 um die, x has n = 3 sites from x = 17.61 um and y has n = 5 sites from y = 8.976 um, 15 in
+all. Table 13 gives the resulting pads and the distance from each die corner to the nearest pad of each rail. The
+array is symmetric about the middle of the die in x and in y, so all four corners are alike.
+flow/check_targets.py fails when any two sites lie closer than 48 um.
 
 .. list-table:: Table 13  Bumps on the 131.220 x 209.952 um die
    :header-rows: 1
-   :widths: 10 22 30 8 30
+   :widths: 10 52 8 30
 
    * - rail
-     - x (um)
-     - y (um)
+     - sites, x and y (um)
      - pads
      - distance from each corner to the nearest pad
    * - VDD
-     - 17.61, 65.61, 113.61
-     - 8.976, 56.976, 104.976, 152.976, 200.976
-     - 15
+     - (17.61, 8.976), (113.61, 8.976), (65.61, 56.976), (17.61, 104.976), (113.61, 104.976), (65.61, 152.976),
+       (17.61, 200.976), (113.61, 200.976)
+     - 8
      - 19.8 um
    * - VSS
-     - 41.61, 89.61
-     - 32.976, 80.976, 128.976, 176.976
-     - 8
-     - 53.1 um
+     - (65.61, 8.976), (17.61, 56.976), (113.61, 56.976), (65.61, 104.976), (17.61, 152.976), (113.61, 152.976),
+       (65.61, 200.976)
+     - 7
+     - 59.6 um
 
-Each bump feeds the M9 straps beneath it. M9 runs north to south, with a VSS strap 4.8 um west of the first VSS pad
-column and straps of each rail every 9.6 um. Since 24 um is two and a half pitches, every pad of either rail covers two
-whole straps of its own rail, 4.8 um either side of its centre. M9 is 0.4 ohm a square, so a pad that reaches a
-single strap drops about twice as much; flow/bumps.py stops when a pad covers fewer than two.
+Each bump feeds the M9 straps beneath it. M9 runs north to south with straps of each rail every 8 um, a VDD strap
+2 um west and a VSS strap 2 um east of every site column. Since 48 um is six pitches, every pad of either rail covers
+two whole straps of its own rail, 2 um and 6 um either side of its centre. M8 runs west to east with the same
+pitch, VDD 2 um south and VSS 2 um north of every site row. A pad that reaches a single strap drops about twice as
+much; flow/bumps.py stops when a pad covers fewer than two.
 
 13 Budgets
 ==========

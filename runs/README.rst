@@ -164,3 +164,12 @@ column.
      - 0
      - 0
      - n/a
+   * - 17-bump-array.rst
+     - b047ac6, bba8211
+     - release 1.3: supply bumps of both rails on one 48 um array, M8 and M9 straps from it, whole layout built again; 1.0 and ECO SIGNOFF PASS, swap SIGNOFF OPEN on the whole-block leakage goal; IR VDD 1.36%, VSS 1.42%; hand-off 18 views
+     - +36.3 (extracted)
+     - 0
+     - +16.5 (FF)
+     - 0
+     - 0
+     - n/a
